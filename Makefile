@@ -1,9 +1,20 @@
 DESIGN := mre
 READS ?= 5
 THREADS := 4
-BUILD := build/$(DESIGN)
+
+# SPEED GRADE
+# GRADE=fast builds the 1.50 GHz grade into folders of its own. What differs between the grades
+# stands in the grade's settings file, which the constraints read as well.
+GRADE ?= standard
+export GRADE
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+$(if $(wildcard $(GRADE_SETTINGS)),,$(error no settings file $(GRADE_SETTINGS) for grade $(GRADE)))
+GRADE_SUFFIX := $(if $(filter standard,$(GRADE)),,_$(GRADE))
+TARGET := $(DESIGN)$(GRADE_SUFFIX)
+BUILD := build/$(TARGET)
+GRADE_DESIGN := $(if $(GRADE_SUFFIX),$(BUILD)/design.json)
 RTL := $(sort $(wildcard rtl/*.v))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE_SETTINGS)
 export FLOW_BUILD := $(BUILD)
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -135,7 +146,7 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/image.tcl
 
 # CHECKS
 early: $(BUILD)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/signoff_early
+	signoff run signoff/$(TARGET).toml --early $(BUILD)/place.def --out build/signoff_early$(GRADE_SUFFIX)
 
 check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/place.odb
 	CHECK_DEF=$(BUILD)/floorplan.def CHECK_STAGE=floorplan openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl

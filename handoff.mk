@@ -2,7 +2,7 @@
 # GDS, abstract LEF, a Liberty model and a stand-alone SDC for each mode and corner, the timing and
 # LVS netlists, SPEF and the scan chain description, all in build/mre/handoff.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CHECK := build/handoff_check
+HANDOFF_CHECK := build/handoff_check$(GRADE_SUFFIX)
 HANDOFF_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
 .PHONY: handoff check-handoff test-check-handoff handoff-reports
@@ -22,7 +22,7 @@ handoff:
 	    > $(HANDOFF_CHECK)/logs/handoff_sdc_$$run.log 2>&1 || exit 1; \
 	done
 	cp $(BUILD)/final.gds $(HANDOFF)/mre.gds
-	cp views/mre.scan_chains.txt $(HANDOFF)/
+	cp views/$(TARGET).scan_chains.txt $(HANDOFF)/
 	ls $(HANDOFF)
 
 # CHECK OF THE VIEWS

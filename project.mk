@@ -8,23 +8,23 @@ model-test:
 	python3 model/test_model.py
 
 # SIGN-OFF GROUPS
-SIGNOFF := signoff run signoff/$(DESIGN).toml
+SIGNOFF := signoff run signoff/$(TARGET).toml
 
-bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff_bench
+bench: $(GRADE_DESIGN)
+	$(SIGNOFF) --only lock,design,bench --out build/signoff_bench$(GRADE_SUFFIX)
 
-mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff_mutants
+mutants: $(GRADE_DESIGN)
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff_mutants$(GRADE_SUFFIX)
 
-coverage:
-	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff_coverage
+coverage: $(GRADE_DESIGN)
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff_coverage$(GRADE_SUFFIX)
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan held off. A miss
 # fails here unless signoff/pending lists it under flow_equivalence.
 equiv: $(BUILD)/final.def
 	FLOW_STAGE=final $(LAYOUT) flow/write_netlist.tcl > $(BUILD)/logs/write_netlist.log 2>&1
-	$(EQUIVALENCE_RUN) $(BUILD)/final.v $(BUILD)/synth_stages build/equiv $(RTL) || \
+	$(EQUIVALENCE_RUN) $(BUILD)/final.v $(BUILD)/synth_stages build/equiv$(GRADE_SUFFIX) $(RTL) || \
 	  { grep -q '^flow_equivalence ' signoff/pending && echo "listed miss: flow_equivalence"; }
 
 # ROUTED FLOW GATE
@@ -35,8 +35,8 @@ test-check-route:
 	! tclsh scripts/check_route.tcl tests/cases/route_bad/final_report.txt
 
 # CONTINUOUS INTEGRATION
-ci: tools-check model-test
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+ci: tools-check model-test $(GRADE_DESIGN)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci$(GRADE_SUFFIX)
 	$(MAKE) ci-flow
 
 ci-flow: synth floorplan place timing check-floorplan test-check-floorplan early route report check-route test-check-route equiv
@@ -58,9 +58,9 @@ doc-image: $(BUILD)/final.def flow/image.tcl
 # SIGN-OFF
 # The whole flow to GDS, an ECO where the routed design still misses, the sign-off command and the
 # project's own checks.
-signoff: gds report
+signoff: gds report $(GRADE_DESIGN)
 	tclsh scripts/check_route.tcl $(BUILD)/final_report.txt > /dev/null || $(MAKE) eco gds report
-	$(SIGNOFF) --out build/signoff_full
+	$(SIGNOFF) --out build/signoff_full$(GRADE_SUFFIX)
 	$(MAKE) own-checks
 
 # HAND-OFF VIEWS
@@ -70,21 +70,21 @@ include handoff.mk
 # The committed copy follows the placement; sign-off's rebuilt check holds the two equal.
 scan-description: $(BUILD)/place.odb
 	mkdir -p views
-	cp $(BUILD)/scan_chains.txt views/mre.scan_chains.txt
+	cp $(BUILD)/scan_chains.txt views/$(TARGET).scan_chains.txt
 
 # CLOSURE REPORT
 # Paths by class, hold, port budgets and global-route usage over the merge lanes, from the
 # routed layout and its extraction, two sessions at a time.
-CLOSURE := build/closure
+CLOSURE := build/closure$(GRADE_SUFFIX)
 CLOSURE_RUNS := func_SS shift_SS func_FF shift_FF func_TT shift_TT
 
 .PHONY: closure-report
-closure-report: build/checks/final.spef
+closure-report: $(CHECKS)/final.spef
 	@mkdir -p $(CLOSURE)/logs
 	@rm -f $(CLOSURE)/summary*.txt
 	@printf '%s\n' $(CLOSURE_RUNS) lanes | xargs -P 2 -I RUN sh -c \
 	  'run=RUN; if [ $$run = lanes ]; then script=flow/report_lanes.tcl; else script=flow/report_paths.tcl; fi; \
-	   FLOW_MODE=$${run%_*} FLOW_CORNER=$${run#*_} $(LAYOUT) $$script > $(CLOSURE)/logs/$$run.log 2>&1 || \
+	   CLOSURE_DIR=$(CLOSURE) CLOSURE_SPEF=$(CHECKS)/final.spef FLOW_MODE=$${run%_*} FLOW_CORNER=$${run#*_} $(LAYOUT) $$script > $(CLOSURE)/logs/$$run.log 2>&1 || \
 	   { echo "$$run failed, see $(CLOSURE)/logs/$$run.log"; exit 1; }'
 	cat $(foreach run,$(CLOSURE_RUNS) lanes,$(CLOSURE)/summary_$(run).txt) > $(CLOSURE)/summary.txt
 	@cat $(CLOSURE)/summary.txt
@@ -97,4 +97,17 @@ closure-report: build/checks/final.spef
 release: signoff
 	$(MAKE) check-floorplan early handoff check-handoff handoff-reports closure-report
 	$(MAKE) test-check-floorplan test-check-route test-own-checks test-check-handoff
-	$(SIGNOFF) --release --out build/signoff_release
+	$(SIGNOFF) --release --out build/signoff_release$(GRADE_SUFFIX)
+
+# GRADE DESCRIPTION
+# The sign-off command's description of a faster grade is design.json with the grade's period.
+# designs/ holds the committed copy, which sign-off's rebuilt check holds to this one.
+$(BUILD)/design.json: design.json $(GRADE_SETTINGS) scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json $(GRADE_SETTINGS) $@
+
+.PHONY: grade-design
+grade-design: $(BUILD)/design.json
+	@test -n "$(GRADE_SUFFIX)" || { echo "the standard grade is described by design.json itself"; exit 1; }
+	mkdir -p designs
+	cp $< designs/$(TARGET).json

@@ -1,5 +1,11 @@
 set_units -time ps -capacitance fF
 
+# SPEED GRADE
+# GRADE names the speed grade, whose settings file gives the core period. Without it the
+# constraints are those of the 1.40 GHz grade.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "standard"}]
+source flow/grade_$grade.tcl
+
 # PORT ELECTRICAL
 # The hand-off timing views leave the driver out, since the integration's own drivers take its place.
 if {![info exists ::handoff_view]} {

@@ -26,7 +26,7 @@ set_output_delay {*}$register_edge -min 0 $register_outputs
 
 # RESETS
 # rst_core_n is asynchronous and enters only its two-flop synchronizer: one core period.
-set_max_delay 714 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # rst_cfg_n is asynchronous and enters only its two-flop synchronizer: one register port period.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 # Asynchronous reset pins have no hold relation to any clock.

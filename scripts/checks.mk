@@ -1,7 +1,7 @@
 # OWN CHECKS
 # LAYOUT_STAGE=place or cts runs the layout checks on an earlier stage, with parasitics estimated
 # from the placement, and CHECK_BUILD runs them on a copy of the build folder.
-CHECKS := build/checks
+CHECKS := build/checks$(GRADE_SUFFIX)
 CHECK_BUILD ?= $(BUILD)
 LAYOUT_STAGE ?= final
 CHECKED_DEF := $(CHECK_BUILD)/$(LAYOUT_STAGE).def
@@ -198,7 +198,7 @@ test-check-outline:
 # The worst drop of each rail and where it lies, from the shift analysis that check-shift-ir leaves
 # and from the functional analysis of the last sign-off run. No drop is held to a limit here, but a
 # missing file or a line that does not parse fails.
-SIGNOFF_IR ?= build/signoff_full/ir
+SIGNOFF_IR ?= build/signoff_full$(GRADE_SUFFIX)/ir
 
 ir-report:
 	@mkdir -p $(CHECKS)
