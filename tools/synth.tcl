@@ -15,6 +15,8 @@ set_keep_registers
 set_keep_hierarchy mre_sync mre_reset_sync
 link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# The constraints read the speed grade's settings file from flow/.
+read_sdc -read_dir flow flow/grade_[expr {[info exists env(GRADE)] ? $env(GRADE) : "standard"}].tcl
 read_sdc -read_dir /opt/signoff constraints/mre_flow.sdc
 
 # SYNTHESIS
