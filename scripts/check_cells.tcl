@@ -46,4 +46,19 @@ set hold_share [expr {$cell_area > 0 ? $hold_area / $cell_area : 1.0}]
 check [expr {$hold_share < $hold_limit}] [format "hold buffers: %d, %.1f um2, %.2f %% of cell area (limit %.0f %%)" \
   $hold_cells $hold_area [expr {100 * $hold_share}] [expr {100 * $hold_limit}]]
 
+# OUTPUTS THAT DRIVE NOTHING
+set unloaded {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_standard_cell [$inst getMaster]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      lappend unloaded "[$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName])"
+    }
+  }
+}
+foreach output [lrange $unloaded 0 19] { puts "NOTE  drives nothing: $output" }
+check [expr {[llength $unloaded] == 0}] "cell outputs that drive nothing: [llength $unloaded]"
+
 finish

@@ -76,9 +76,13 @@ test-check-clock-slew: $(PARASITIC_FILES)
 check-cells:
 	CHECK_DEF=$(CHECKED_DEF) CHECK_HOLD_LIST=$(CHECK_BUILD)/hold_cells.txt $(RUN_CHECK) $(CHECKS)/cells.log $(CHECK_OPENROAD) scripts/check_cells.tcl
 
+# The unloaded buffer must fail the count of outputs that drive nothing and nothing else.
 test-check-cells:
 	! CHECK_DEF=tests/cases/cells_bad/cells.def $(RUN_CHECK) $(CHECKS)/bad/cells.log $(CHECK_OPENROAD) scripts/check_cells.tcl
 	@$(call EXPECT_FAILURE,$(CHECKS)/bad/cells.log)
+	! CHECK_DEF=tests/cases/cells_unloaded/cells.def $(RUN_CHECK) $(CHECKS)/bad/cells_unloaded.log $(CHECK_OPENROAD) scripts/check_cells.tcl
+	@$(call EXPECT_FAILURE,$(CHECKS)/bad/cells_unloaded.log)
+	@if grep '^FAIL  ' $(CHECKS)/bad/cells_unloaded.log | grep -v ' drive nothing: '; then echo "a check other than the unloaded outputs failed"; exit 1; fi
 
 # SCAN CHAINS
 check-scan:
