@@ -35,9 +35,14 @@ test-check-route:
 	! tclsh scripts/check_route.tcl tests/cases/route_bad/final_report.txt
 
 # CONTINUOUS INTEGRATION
-ci: tools-check model-test $(GRADE_DESIGN)
+# Both grades run their bench at their own period and their flow through detailed routing, with
+# the early sign-off, the floorplan check and the equivalence proof. Coverage and mutants do not
+# depend on the period, so they run once.
+ci: tools-check model-test
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci$(GRADE_SUFFIX)
+	$(MAKE) GRADE=fast bench
 	$(MAKE) ci-flow
+	$(MAKE) GRADE=fast ci-flow
 
 ci-flow: synth floorplan place timing check-floorplan test-check-floorplan early route report check-route test-check-route equiv
 
