@@ -20,7 +20,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco gds report final-image timing image early check-floorplan test-check-floorplan FORCE
+.PHONY: synth floorplan pin-places place cts route eco gds report final-image timing image early check-floorplan test-check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -55,9 +55,22 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1
 	@cat $(BUILD)/floorplan.rpt
 
+# PIN PLACES
+# Every grade takes its signal pins from this file. It is written once from a released layout,
+# which make pin-places PIN_SOURCE=path/to/final.def PIN_LABEL="release 1.0, commit 42ae73b" does.
+PIN_PLACES := views/$(DESIGN).pins
+
+pin-places:
+	@test -n "$(PIN_SOURCE)" || { echo "pin-places needs PIN_SOURCE, the final DEF of a release"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	PIN_SOURCE=$(PIN_SOURCE) PIN_PLACES=$(PIN_PLACES) PIN_LABEL="$(PIN_LABEL)" $(LAYOUT) flow/write_pin_places.tcl \
+	  > $(BUILD)/logs/pin_places.log 2>&1
+	@tail -1 $(BUILD)/logs/pin_places.log
+	@head -1 $(PIN_PLACES)
+
 # PLACEMENT
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(CONSTRAINTS) flow/kit.tcl flow/settings.tcl flow/setup.tcl flow/place.tcl \
-  flow/scan_stitch.tcl
+  flow/scan_stitch.tcl $(PIN_PLACES)
 
 place: $(BUILD)/place.odb
 

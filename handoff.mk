@@ -5,7 +5,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECK := build/handoff_check$(GRADE_SUFFIX)
 HANDOFF_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
-.PHONY: handoff check-handoff test-check-handoff handoff-reports
+.PHONY: handoff check-handoff test-check-handoff check-lef-compare test-check-lef-compare handoff-reports
 
 # The views come from the frozen layout. No file of the flow is a prerequisite, since make would
 # then run the flow to renew it, so a missing layout stops the recipe instead.
@@ -40,7 +40,33 @@ done; exit $$status
 endef
 
 check-handoff:
-	@$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK),$(HANDOFF_STEPS))
+	@status=0; ( $(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK),$(HANDOFF_STEPS)) ) || status=1; \
+	  $(RUN_CHECK) $(HANDOFF_CHECK)/lef_compare.log $(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_OTHER) || status=1; \
+	  exit $$status
+
+# ABSTRACTS OF TWO GRADES
+# Both grades go into the same outline of the chip, so their abstracts must agree in the outline,
+# every pin's direction, use, layer and rectangles, the supply pins at the bumps and the
+# obstructions. A missing LEF fails.
+LEF_REFERENCE ?= build/mre/handoff/mre.lef
+LEF_OTHER ?= build/mre_fast/handoff/mre.lef
+LEF_COMPARE := tclsh scripts/check_lef_compare.tcl
+LEF_BAD := $(HANDOFF_CHECK)/bad_lef
+
+check-lef-compare:
+	@$(RUN_CHECK) $(HANDOFF_CHECK)/lef_compare.log $(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_OTHER)
+
+# The reference against itself must pass, and against a copy with one pin moved by one track, or
+# with one pin on another layer, must fail.
+test-check-lef-compare:
+	rm -rf $(LEF_BAD) && mkdir -p $(LEF_BAD)
+	sed -f tests/cases/lef_compare_bad/moved_pin.sed $(LEF_REFERENCE) > $(LEF_BAD)/moved_pin.lef
+	sed -f tests/cases/lef_compare_bad/layer.sed $(LEF_REFERENCE) > $(LEF_BAD)/layer.lef
+	$(RUN_CHECK) $(LEF_BAD)/same.log $(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_REFERENCE)
+	! $(RUN_CHECK) $(LEF_BAD)/moved_pin.log $(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_BAD)/moved_pin.lef
+	@$(call EXPECT_FAILURE,$(LEF_BAD)/moved_pin.log)
+	! $(RUN_CHECK) $(LEF_BAD)/layer.log $(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_BAD)/layer.lef
+	@$(call EXPECT_FAILURE,$(LEF_BAD)/layer.log)
 
 # The bad case drops a pin from the LEF and misnames a port in one SDC, in a copy of the views.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad

@@ -101,7 +101,7 @@ closure-report: $(CHECKS)/final.spef
 .PHONY: release
 release: signoff
 	$(MAKE) check-floorplan early handoff check-handoff handoff-reports closure-report
-	$(MAKE) test-check-floorplan test-check-route test-own-checks test-check-handoff
+	$(MAKE) test-check-floorplan test-check-route test-own-checks test-check-handoff test-check-lef-compare
 	$(SIGNOFF) --release --out build/signoff_release$(GRADE_SUFFIX)
 
 # GRADE DESCRIPTION

@@ -72,6 +72,13 @@ none on M1, M8 or M9.
 Pins
 ----
 
+The pins stand where release 1.0 (commit 42ae73b) placed them, and every
+later build and speed grade places them from the committed file
+``views/mre.pins``, which ``flow/write_pin_places.tcl`` wrote from that
+release's routed DEF (``make pin-places``). ``make check-handoff`` holds the
+abstracts of the two speed grades equal in outline, pins, obstructions and
+supply pins.
+
 The 209 signal pins all touch the die edge. Each is a 0.024 x 0.084 um
 shape, 0.084 um deep from the edge, on M4 on the west and east edges and on
 M5 on the south edge. The north edge has no pins. The spans below run from
@@ -128,10 +135,10 @@ cfg_wdata[31:15]  17    M5     385.164 to 387.372
 ================  ====  =====  ==================
 
 Bits 31:11 of ``cfg_wdata`` are not read inside the block, because the
-register bits above bit 10 are reserved. The pin placer put them at the two
-ends of the south edge, and they may be tied low. The ``scan_in`` pins are
-spread over the south edge, while the ``scan_out`` pins sit together in the
-middle.
+register bits above bit 10 are reserved. The pin placer of release 1.0 put
+them at the two ends of the south edge, and they may be tied low. The
+``scan_in`` pins are spread over the south edge, while the ``scan_out`` pins
+sit together in the middle.
 
 Clocks
 ------

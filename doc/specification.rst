@@ -499,6 +499,12 @@ of macros):
   centre.
 - Pins: samples on the west edge and merged output on the east, both within
   the logic strip, and register port, scan, clocks and resets on the south.
+  Every signal pin is fixed where release 1.0 (commit 42ae73b) placed it.
+  ``flow/write_pin_places.tcl`` wrote the 209 layers, rectangles and
+  directions from that release's routed DEF into ``views/mre.pins``, and the
+  placement stage places every pin from that file before global placement,
+  so a new netlist or speed grade cannot move a pin that the chip is wired
+  to. The stage stops where the file and the netlist's ports differ.
 - Routing: signals on M1 to M7, M8 and M9 for supply only.
 
 The row of eight pairs ends 17.0 um short of the core's east edge. Less the

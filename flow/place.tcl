@@ -5,16 +5,54 @@ set_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
+# PINS
+# Every signal pin stands where release 1.0 put it, so that a new netlist never moves a pin that
+# the chip is already wired to. A port missing from the file, or a row naming no port, stops here.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set source [open $pin_places]
+set places [dict create]
+foreach line [split [read $source] \n] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {[llength $line] != 7} { error "pins: $pin_places: cannot read the row '$line'" }
+  if {[dict exists $places [lindex $line 0]]} { error "pins: $pin_places names [lindex $line 0] twice" }
+  dict set places [lindex $line 0] [lrange $line 1 end]
+}
+close $source
+
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} { lappend ports [$bterm getName] }
+}
+set unplaced [lmap name $ports { if {[dict exists $places $name]} continue; set name }]
+set unknown [lmap name [dict keys $places] { if {$name in $ports} continue; set name }]
+if {[llength $unplaced] || [llength $unknown]} {
+  error "pins: $pin_places has no place for [llength $unplaced] ports ([lrange $unplaced 0 9]) and names [llength $unknown] ports that the netlist lacks ([lrange $unknown 0 9])"
+}
+
+dict for {name place} $places {
+  lassign $place direction layer x_min y_min x_max y_max
+  set bterm [$block findBTerm $name]
+  if {[string tolower [$bterm getIoType]] ne $direction} {
+    error "pins: $name is [string tolower [$bterm getIoType]] in the netlist and $direction in $pin_places"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]] \
+    -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set placed [list [[$box getTechLayer] getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {$value / double($dbu)}] }]]
+  if {[llength [$bterm getBPins]] != 1 || $placed ne [list $layer {*}[lmap value [lrange $place 2 end] { format %.3f $value }]]} {
+    error "pins: $name stands at {$placed}, not at {$layer [lrange $place 2 end]} as $pin_places gives"
+  }
+}
+puts "pins: [dict size $places] signal pins placed from $pin_places"
+
 # GLOBAL PLACEMENT
-# A first pass without the pins, then the pins follow their logic and the cells settle again.
-global_placement -skip_io -density $placement_density
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -timing_driven -routability_driven -density $placement_density
 
 # SCAN CHAINS
-# Chains are ordered by where the flops now stand, and their ports then follow them.
+# The chains are numbered by where their flops stand and never by the scan ports, which stay
+# where release 1.0 put them.
 source flow/scan_stitch.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # ELECTRICAL REPAIR
 # Until the stitch, each SI pin read its own flop's QN, and timing-driven placement buffered those

@@ -23,6 +23,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set row_min_width 14.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_places views/$design.pins   ;# release 1.0's pins, placed before global placement
 set signal_layers M2-M7
 
 # SCAN
