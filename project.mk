@@ -8,7 +8,9 @@ model-test:
 	python3 model/test_model.py
 
 # SIGN-OFF GROUPS
-SIGNOFF := signoff run signoff/$(TARGET).toml
+# The sign-off command's cores are pinned, so that both grades can run side by side.
+SIGNOFF_CORES := 7
+SIGNOFF := signoff run -j $(SIGNOFF_CORES) signoff/$(TARGET).toml
 
 bench: $(GRADE_DESIGN)
 	$(SIGNOFF) --only lock,design,bench --out build/signoff_bench$(GRADE_SUFFIX)

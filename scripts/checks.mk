@@ -1,7 +1,6 @@
 # OWN CHECKS
 # LAYOUT_STAGE=place or cts runs the layout checks on an earlier stage, with parasitics estimated
 # from the placement, and CHECK_BUILD runs them on a copy of the build folder.
-CHECKS := build/checks$(GRADE_SUFFIX)
 CHECK_BUILD ?= $(BUILD)
 LAYOUT_STAGE ?= final
 CHECKED_DEF := $(CHECK_BUILD)/$(LAYOUT_STAGE).def
