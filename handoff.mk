@@ -39,9 +39,10 @@ mkdir -p $(2); status=0; for step in $(3); do \
 done; exit $$status
 endef
 
+# A faster grade's abstract is also compared with the standard grade's, which must be built first.
 check-handoff:
 	@status=0; ( $(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK),$(HANDOFF_STEPS)) ) || status=1; \
-	  $(RUN_CHECK) $(HANDOFF_CHECK)/lef_compare.log $(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_OTHER) || status=1; \
+	  $(if $(GRADE_SUFFIX),$(RUN_CHECK) $(HANDOFF_CHECK)/lef_compare.log $(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_OTHER) || status=1;) \
 	  exit $$status
 
 # ABSTRACTS OF TWO GRADES
@@ -49,7 +50,7 @@ check-handoff:
 # every pin's direction, use, layer and rectangles, the supply pins at the bumps and the
 # obstructions. A missing LEF fails.
 LEF_REFERENCE ?= build/mre/handoff/mre.lef
-LEF_OTHER ?= build/mre_fast/handoff/mre.lef
+LEF_OTHER ?= $(if $(GRADE_SUFFIX),$(HANDOFF),build/mre_fast/handoff)/mre.lef
 LEF_COMPARE := tclsh scripts/check_lef_compare.tcl
 LEF_BAD := $(HANDOFF_CHECK)/bad_lef
 
