@@ -10,7 +10,8 @@ dropouts, removes each read's baseline, applies its gain, and merges the reads
 into one stream of 7-bit samples with erasure flags for the detector.
 
 The block is built in ASAP7 for a 1.40 GHz core clock (714 ps) at the SS corner
-(0.63 V, 100 C). The ports, registers and the outcome of every collision at the
+(0.63 V, 100 C), and in a second speed grade for 1.50 GHz (666 ps) from the same
+RTL, outline and pins (see `Speed grades`_). The ports, registers and the outcome of every collision at the
 ports are given in the interface description (doc/interface.rst). This document
 fixes the arithmetic, the sequencing, the resets, the clock-domain crossings,
 the test structures and the physical plan.
@@ -400,6 +401,9 @@ clk_scan2    8 ns       rise 4, fall 8 ns     shift
 clk_scan3    8 ns       rise 6, fall 10 ns    shift
 ===========  =========  ====================  ======
 
+The 1.50 GHz grade runs ``clk_core`` at 666 ps (rise 0, fall 333 ps), and every
+other clock as above.
+
 ``mre_clocks`` holds four group clock muxes, ``clk_group[g] = scan_mode ?
 clk_scan[g] : clk_core``, and one for the register port, ``scan_mode ?
 clk_scan0 : clk_cfg``. Every core register and macro is on exactly one group
@@ -561,3 +565,39 @@ RTL freeze
 
 The RTL is frozen at commit c22cba2. A later change to rtl/ needs a reason
 from a report, a review or a failing test, given in its commit.
+
+Speed grades
+------------
+
+The chip can take either of two grades of the block in the same place. Both
+are built from the same RTL into the same outline, macro places and pin
+places, and differ only in the core period. ``GRADE`` selects the grade
+(``standard``, the default, or ``fast``), and each grade's settings file in
+flow/ holds what differs:
+
+========  ==================  =======================  ============================
+grade     core clock          settings file            sign-off configuration
+========  ==================  =======================  ============================
+standard  1.40 GHz, 714 ps    flow/grade_standard.tcl  signoff/mre.toml
+fast      1.50 GHz, 666 ps    flow/grade_fast.tcl      signoff/mre_fast.toml
+========  ==================  =======================  ============================
+
+The period of each grade is the rate rounded down to a whole picosecond
+(714.3 ps and 666.7 ps), so that each grade runs at least at its rate. Every
+other target is the same for both grades. The constraints read the period from
+the grade's file, so the bound on a core-side crossing and on the core reset
+(one core period) follows the grade too. The macros' full-rate power is scaled
+with the clock, 3.22 mW for each 2048x39 macro and 0.86 mW for each 256x32 at
+1.50 GHz.
+
+A sector takes 12,346 cycles with ``mrg_ready`` held high, 8.81 us at 714 ps
+and 8.22 us at 666 ps. Latencies are counted in cycles and are the same in both
+grades. The BIST takes the same number of core cycles, about 20,600, which is
+14.7 us at 714 ps and about 13.7 us at 666 ps.
+
+The flow's settings, margins and repair steps are the same for both grades,
+since the first routed layout of the fast grade met every timing target with
+them. The testbench is the same too, and runs at each grade's period. At
+666 ps its run test=registers fails on a read of CAPTURE that the bench makes
+after the run has ended (tb/pending).
+
