@@ -5,24 +5,35 @@ One row a run that decided something. Slack is at SS with 5% OCV and 21 ps
 of setup uncertainty for setup, and at FF for hold; area is standard-cell
 area. A record of each run stands beside this table.
 
-=====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
-run    commit    stage reached        WNS (ps)    TNS (ps)  hold      overflow  DRC    area um2   record
-=====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
-1      0a13312   placement            -93         -7,200    not run   not run   -      6,680      01_first_synthesis, 02_adders_at_placement
-2      56550c5   placement            -30.8       -495      not run   not run   -      -          02_adders_at_placement
-3      5a522b4   placement, 4 seeds   -11 to -28  -29 to    not run   not run   -      -          03_rtl_paths
-                                                  -131
-4      before    detailed route       +28.3       0         +7.3      0         0      9,721      05_first_full_signoff (first run)
-       5b94212
-5      5b94212   GDS, sign-off        +24.4       0         +6.6      0         0      9,723      05_first_full_signoff (second run)
-6      5d17fe3   make signoff         +24.4       0         +6.6      0         0      9,723      06_make_signoff
-7      42ae73b   make release         +24.4       0         +6.6      0         0      9,723      07_closure, 08_release
-=====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
+=====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
+run    grade  commit    stage reached        WNS (ps)    TNS (ps)  hold      overflow  DRC    area um2   record
+=====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
+1      1.40   0a13312   placement            -93         -7,200    not run   not run   -      6,680      01_first_synthesis, 02_adders_at_placement
+2      1.40   56550c5   placement            -30.8       -495      not run   not run   -      -          02_adders_at_placement
+3      1.40   5a522b4   placement, 4 seeds   -11 to -28  -29 to    not run   not run   -      -          03_rtl_paths
+                                                         -131
+4      1.40   before    detailed route       +28.3       0         +7.3      0         0      9,721      05_first_full_signoff (first run)
+              5b94212
+5      1.40   5b94212   GDS, sign-off        +24.4       0         +6.6      0         0      9,723      05_first_full_signoff (second run)
+6      1.40   5d17fe3   make signoff         +24.4       0         +6.6      0         0      9,723      06_make_signoff
+7      1.40   42ae73b   make release         +24.4       0         +6.6      0         0      9,723      07_closure, 08_release
+8      1.50   1f45d46   GDS, sign-off        +18.6       0         +6.0      0         0      9,745      10_fast_grade (first run)
+9      1.40   03bac6f   GDS, sign-off        +37.9       0         +3.4      0         0      9,770      10_fast_grade (fixed pins)
+10     1.50   03bac6f   GDS, sign-off        +24.7       0         +8.2      0         0      9,773      10_fast_grade (fixed pins)
+=====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
+
+The grade is the core clock in GHz: 1.40 (714 ps) or 1.50 (666 ps).
 
 Run 4 was the first routed layout, built from the flow's working files just
 before commit 5b94212; its slacks are the flow's own report. Run 5 is the
 sign-off command's, on a clean clone. Run 7 built the same layout byte for
 byte from the frozen outline, and is the release.
+
+Run 8 was the first routed layout of the 1.50 GHz grade, from working files
+equal to commit 1f45d46, with the sign-off command's slacks. Runs 9 and 10
+rebuilt both grades with the pins fixed from release 1.0 and the dead cells
+removed, in the working checkout at commit 03bac6f, and were the sign-off
+runs that recorded runs/signoff.csv.
 
 The placed layout of run 5 is ``placed.png`` (flow/image.tcl on the placed
 DEF at 0.25 um a pixel, halved), and the routed one is the README's picture.
