@@ -88,6 +88,9 @@ proc port_slacks {} {
       -group_path_count 1 -endpoint_path_count 1]
     set ends [lsort -real -index 0 [lmap end $ends { list [$end slack] $end }]]
     set bound [expr {[llength $ends] && [[lindex $ends 0 1] is_path_delay]}]
+    # A port without a timed path (an input that nothing reads) has no slack to compare, whatever
+    # the timer reports at the pin itself.
+    if {![llength $ends]} { set values {- -} }
     dict set slacks $name [expr {$direction eq "input" ? [list {*}$values - - $bound] : [list - - {*}$values $bound]}]
   }
   return $slacks
