@@ -59,7 +59,7 @@ bumps: $(BUILD)/floorplan.odb
 
 # README PICTURE
 doc-image: $(BUILD)/final.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_STAGE=final IMAGE_RESOLUTION=0.5 IMAGE_FILE=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen FLOW_STAGE=final IMAGE_RESOLUTION=0.5 IMAGE_FILE=doc/layout$(GRADE_SUFFIX).png \
 	  openroad -no_splash -gui -exit flow/image.tcl > $(BUILD)/logs/doc_image.log 2>&1
 
 # SIGN-OFF
