@@ -6,14 +6,132 @@ hard-disk controller, and the chip holds one instance per channel. Rereads of
 a sector enter from the front end on the west edge, the merged stream leaves
 for the detector on the east edge, and software reaches the block through a
 register port on the south edge. It is one flat hard macro in ASAP7 with 20
-SRAM macros, a single 0.7 V supply fed from bumps on M9, a 1.40 GHz core
-clock, a 200 MHz register port clock and four staggered shift clocks. What it
-does at its ports and registers is given in the interface description.
+SRAM macros, a single 0.7 V supply fed from bumps on M9, a core clock of
+1.40 GHz or 1.50 GHz by speed grade, a 200 MHz register port clock and four
+staggered shift clocks. What it does at its ports and registers is given in
+the interface description.
 
-The figures below come from the release run of commit 42ae73b (runs/08), a
-clean-clone ``make release``. Each table names its source, which is the
-sign-off command's run in it, the project's own checks on the same layout
-(``make own-checks``), or the closure report (runs/07).
+The figures below come from the release run of release 1.1, commit 0249ada
+(runs/12), in a clean clone: ``make release`` for the 1.40 GHz grade and
+then ``make release GRADE=fast`` for the 1.50 GHz grade. They are the
+1.40 GHz grade's unless they name the grade, and `Speed grades`_ sets the
+two side by side.
+
+Each table names its source, which is the sign-off command's run in the
+release run, the project's own checks on the same layout
+(``make own-checks``), or the closure report (``make closure-report``).
+
+Speed grades
+------------
+
+The block comes in two speed grades, which differ only in the core clock.
+The 1.40 GHz grade, the one released as 1.0, runs ``clk_core`` at 714 ps,
+and the 1.50 GHz grade (``GRADE=fast``) runs it at 666 ps. Both are built
+from the same RTL into the same outline, macro places and pin places, with
+the same constraints, flow settings and targets apart from the period
+(specification, section Speed grades). Each grade has a layout of its own,
+so its clock trees, port timing, power and drop are its own too.
+
+The abstract is common to both. Each grade places its 209 signal pins from
+``views/mre.pins``, so the chip can reserve one place and one set of wires
+for either grade. In the release run ``make check-handoff GRADE=fast`` found
+the 1.50 GHz grade's LEF equal to the 1.40 GHz grade's in outline, pins,
+obstructions and supply pins. The chip must build the clock for the grade
+that it places, since the insertion delay and the mean arrival at the
+block's registers (see `Clocks`_) differ between the grades and the port
+budgets count from that mean arrival.
+
+The grades side by side: insertion delay from the grade's own clock check
+(earliest to latest sink), power and functional drop from its sign-off run,
+and shift drop from its own shift drop check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.40 GHz
+     - 1.50 GHz
+   * - core period
+     - 714 ps
+     - 666 ps
+   * - ``clk_core`` insertion, SS (ps)
+     - 289.3 to 321.2
+     - 296.2 to 325.3
+   * - ``clk_core`` insertion, TT (ps)
+     - 217.6 to 241.5
+     - 222.7 to 243.6
+   * - ``clk_core`` insertion, FF (ps)
+     - 176.7 to 196.1
+     - 181.4 to 198.4
+   * - ``clk_cfg`` insertion, SS (ps)
+     - 234.9 to 246.7
+     - 230.7 to 242.8
+   * - ``clk_cfg`` insertion, TT (ps)
+     - 180.0 to 188.8
+     - 174.8 to 185.4
+   * - ``clk_cfg`` insertion, FF (ps)
+     - 148.7 to 156.1
+     - 143.4 to 153.4
+   * - power at the workload
+     - 164.4 mW
+     - 176.9 mW
+   * - macros' share
+     - 127.6 mW (78%)
+     - 136.7 mW (77%)
+   * - functional drop, worst rail
+     - VSS 10.8 mV (1.54%)
+     - VDD 11.9 mV (1.70%)
+   * - shift drop, worst rail
+     - VSS 1.90 mV (0.27%)
+     - VDD 1.52 mV (0.22%)
+
+Port budget use at SS, from each grade's closure report (in ps, worst bit of
+each group, as in `Port budgets`_). The budgets are the same in both grades,
+so at 666 ps the block keeps less setup slack on the ``clk_core`` ports.
+
+=======================  ======  ============  =========  ============  =========
+ports                    budget  uses,         uses,      slack,        slack,
+                                 1.40 GHz      1.50 GHz   1.40 GHz      1.50 GHz
+=======================  ======  ============  =========  ============  =========
+sample inputs               250         287.8      296.6         176.2      119.4
+``smp_ready``               250         312.0      317.0         152.0       99.0
+``mrg_ready``               285         372.9      357.1          56.1       23.9
+merged outputs              285         304.3      276.6         124.7      104.4
+register port inputs      2,500         541.7      582.2       1,958.3    1,917.8
+register port outputs     2,500         311.2      310.5       2,188.8    2,189.5
+``scan_in`` (shift)       4,000         260.6      270.2       3,739.4    3,729.8
+``scan_out`` (shift)      4,000         354.6      344.4       3,645.4    3,655.6
+=======================  ======  ============  =========  ============  =========
+
+Cycle counts, latencies and reset lengths are the same in both grades. Times
+given elsewhere in these notes are those of the 1.40 GHz grade. At 666 ps a
+sector takes 8.22 us and the BIST about 13.7 us.
+
+The hand-off views of the 1.50 GHz grade are in ``build/mre_fast/handoff/``
+under the same names, with the Liberty models and the stand-alone SDCs timed
+at 666 ps. Its scan chain description, ``mre_fast.scan_chains.txt``, has the
+same chains and lengths as the 1.40 GHz grade's, with its own order of
+flops.
+
+One of these views is open. In the release run the hand-off check found the
+port delays of ``mre_shift_SS.sdc`` of the 1.50 GHz grade 5.4 to 7.6 ps from
+the committed constraints, against a bar of 5 ps, as if that file took a
+``clk_scan0`` arrival about 7.6 ps from the committed constraints' reference
+register (runs/12). Every other view of the grade passed. Until this is
+mended, time the 1.50 GHz grade's shift mode at SS with the committed
+constraints rather than with that file.
+
+The 1.50 GHz grade is not signed off. Its sign-off is open on one bench run,
+test=registers, which ``tb/pending`` lists. At 666 ps the run fails on a
+read of CAPTURE that the testbench makes after the run has ended (runs/10),
+and the gate-level runs of the same test, coverage and mutants are open with
+it. Every timing, layout, drop and deck check of the grade passed. In its
+release run ``make signoff`` gave SIGNOFF OPEN, and the release bars
+(``--release``), which allow nothing open, gave SIGNOFF FAIL on the same
+four checks. The release run had stopped at the hand-off check, and the
+release bars ran by hand on the same build. The 1.40 GHz grade's release run gave
+SIGNOFF PASS from ``make signoff`` and SIGNOFF PASS from the release bars.
 
 Outline and layers
 ------------------
@@ -66,7 +184,7 @@ M2 to M7   signal routing, clock tree on M5 to M7, pins on M4      none
 M8, M9     supply straps only, bump pads on M9                     bumps only
 =========  ======================================================  ====================
 
-The sign-off run found 501 mm of signal wire, all of it on M2 to M7, and
+The sign-off run found 504 mm of signal wire, all of it on M2 to M7, and
 none on M1, M8 or M9.
 
 Pins
@@ -75,8 +193,8 @@ Pins
 The pins stand where release 1.0 (commit 42ae73b) placed them, and every
 later build and speed grade places them from the committed file
 ``views/mre.pins``, which ``flow/write_pin_places.tcl`` wrote from that
-release's routed DEF (``make pin-places``). ``make check-handoff`` holds the
-abstracts of the two speed grades equal in outline, pins, obstructions and
+release's routed DEF (``make pin-places``). ``make check-handoff GRADE=fast``
+holds the abstracts of the two speed grades equal in outline, pins, obstructions and
 supply pins.
 
 The 209 signal pins all touch the die edge. Each is a 0.024 x 0.084 um
@@ -136,7 +254,9 @@ cfg_wdata[31:15]  17    M5     385.164 to 387.372
 
 Bits 31:11 of ``cfg_wdata`` are not read inside the block, because the
 register bits above bit 10 are reserved. The pin placer of release 1.0 put
-them at the two ends of the south edge, and they may be tied low. The
+them at the two ends of the south edge, and they may be tied low. Since
+release 1.1 they connect to no cell inside the block, and the timing models
+hold no arc for them. The
 ``scan_in`` pins are spread over the south edge, while the ``scan_out`` pins
 sit together in the middle.
 
@@ -168,47 +288,49 @@ pins, on the extracted layout and without OCV derates. The corners are SS
    * - clk_core
      - 714 ps
      - func
-     - 295.6 to 321.5
-     - 221.5 to 241.5
-     - 178.6 to 196.6
+     - 289.3 to 321.2
+     - 217.6 to 241.5
+     - 176.7 to 196.1
    * - clk_cfg
      - 5 ns
      - func
-     - 241.9 to 247.9
-     - 185.6 to 189.5
-     - 152.8 to 156.8
+     - 234.9 to 246.7
+     - 180.0 to 188.8
+     - 148.7 to 156.1
    * - clk_scan0
      - 8 ns
      - shift
-     - 341.9 to 371.2
-     - 259.6 to 279.6
-     - 210.0 to 227.9
+     - 340.3 to 371.9
+     - 259.4 to 281.0
+     - 210.4 to 229.2
    * - clk_scan1
      - 8 ns
      - shift
-     - 291.7 to 307.2
-     - 217.7 to 232.1
-     - 175.9 to 189.9
+     - 288.1 to 301.2
+     - 215.5 to 226.0
+     - 174.2 to 183.6
    * - clk_scan2
      - 8 ns
      - shift
-     - 277.1 to 297.6
-     - 208.4 to 224.2
-     - 169.1 to 182.9
+     - 298.3 to 314.8
+     - 224.8 to 238.3
+     - 183.2 to 195.6
    * - clk_scan3
      - 8 ns
      - shift
-     - 288.6 to 312.5
-     - 217.7 to 236.0
-     - 176.1 to 193.1
+     - 285.6 to 303.6
+     - 216.0 to 229.5
+     - 176.5 to 188.4
 
-Except for ``clk_scan2`` at FF, the latest sink is a sample macro's clock
-pin. Those figures rest on the macros' typical-only model (see
-`Estimates`_). The slowest register clock pin sees 22.7 ps of slew at TT in
-the own check and 25.5 ps in the sign-off run. Over every pin of every tree
-(buffers, clock gates, muxes and sinks) the slowest slew is 48.6 ps at SS,
-42.0 ps at TT and 40.1 ps at FF, at the input of a macro clock buffer,
-against the 50 ps that the tree is built to.
+For ``clk_core``, ``clk_scan0`` and ``clk_scan1`` the latest sink is a
+sample macro's clock pin at every corner, and those figures rest on the
+macros' typical-only model (see `Estimates`_). For ``clk_cfg``,
+``clk_scan2`` and ``clk_scan3`` it is a register. The slowest register clock
+pin sees 23.4 ps of slew at TT in the own check and 24.8 ps in the sign-off
+run. Over every pin of every tree (buffers, clock gates, muxes and sinks)
+the slowest slew is 39.8 ps at SS, 35.2 ps at TT and 34.4 ps at FF, at the
+input of a leaf buffer of the ``clk_core`` tree, against the 50 ps that the
+tree is built to.
 
 Mean clock arrival at the block's registers, in ps, from the sign-off run.
 Macros and clock gates are left out of the mean.
@@ -216,12 +338,12 @@ Macros and clock gates are left out of the mean.
 =========  =====  =====  =====
 clock      SS     TT     FF
 =========  =====  =====  =====
-clk_core   305.9  231.6  189.9
-clk_cfg    247.4  191.0  159.2
-clk_scan0  353.1  268.8  221.5
-clk_scan1  297.6  225.1  184.7
-clk_scan2  287.2  218.3  179.6
-clk_scan3  295.6  225.3  185.8
+clk_core   300.2  227.5  186.6
+clk_cfg    245.1  189.2  157.5
+clk_scan0  352.3  269.1  221.9
+clk_scan1  292.8  221.9  182.4
+clk_scan2  307.8  234.2  193.2
+clk_scan3  297.1  226.6  187.3
 =========  =====  =====  =====
 
 The port budgets below count from this mean arrival. The chip should clock
@@ -229,7 +351,7 @@ the front end and the detector so that their registers see the ``clk_core``
 edge at the block's mean arrival of the same corner. An offset between the
 two moves each port budget by the same amount, taking setup margin on one
 side and hold margin on the other. The registers on port paths sit within
-6.5 ps of the mean for ``clk_core`` (141 registers) and within 2.1 ps for
+8.6 ps of the mean for ``clk_core`` (140 registers) and within 2.5 ps for
 ``clk_cfg`` (68 registers) at all three corners.
 
 Port budgets
@@ -264,81 +386,81 @@ report of the release run (in ps, worst bit of each group).
      - clk_core
      - 250
      - 35.0%
-     - 300.5
-     - 211.8
-     - 173.0
-     - 163.5
-     - 24.1
+     - 287.8
+     - 210.1
+     - 169.3
+     - 176.2
+     - 33.5
    * - smp_ready
      - out
      - clk_core
      - 250
      - 35.0%
-     - 291.6
-     - 226.5
-     - 174.6
-     - 172.4
-     - 66.1
+     - 312.0
+     - 229.4
+     - 181.3
+     - 152.0
+     - 68.8
    * - mrg_ready
      - in
      - clk_core
      - 285
      - 39.9%
-     - 390.9
-     - 281.4
-     - 227.3
-     - 38.1
-     - 44.1
+     - 372.9
+     - 268.7
+     - 213.5
+     - 56.1
+     - 25.4
    * - mrg_valid, mrg_data
      - out
      - clk_core
      - 285
      - 39.9%
-     - 277.2
-     - 236.2
-     - 188.0
-     - 151.8
-     - 31.6
+     - 304.3
+     - 224.3
+     - 178.4
+     - 124.7
+     - 41.3
    * - cfg_req, cfg_we, cfg_addr, cfg_wdata
      - in
      - clk_cfg
      - 2,500
      - 50.0%
-     - 538.5
-     - 383.2
-     - 303.4
-     - 1,961.5
-     - 16.0
+     - 541.7
+     - 389.7
+     - 307.4
+     - 1,958.3
+     - 18.7
    * - cfg_ack, cfg_rdata
      - out
      - clk_cfg
      - 2,500
      - 50.0%
-     - 298.2
-     - 216.0
-     - 170.4
-     - 2,201.8
-     - 38.5
+     - 311.2
+     - 225.1
+     - 175.6
+     - 2,188.8
+     - 53.7
    * - scan_in (shift)
      - in
      - clk_scan[g]
      - 4,000
      - 50.0%
-     - 248.6
-     - 180.2
-     - 143.5
-     - 3,751.4
-     - 11.5
+     - 260.6
+     - 187.8
+     - 148.3
+     - 3,739.4
+     - 14.7
    * - scan_out (shift)
      - out
      - clk_scan[g]
      - 4,000
      - 50.0%
-     - 343.7
-     - 255.2
-     - 190.1
-     - 3,656.3
-     - 33.5
+     - 354.6
+     - 258.4
+     - 209.9
+     - 3,645.4
+     - 49.1
 
 Chains ``4g`` to ``4g+3`` have their ends on ``clk_scan[g]``. Outside their
 mode the ports keep a bound but carry no data. In functional mode
@@ -372,7 +494,8 @@ it. The chip can drive both pins without timing them to either clock.
    * - rst_core_n
      - clk_core
      - 2 cycles
-     - 32 cycles (22.8 ns), ports free at edge 35 or 36
+     - 32 cycles (22.8 ns, 21.3 ns in the 1.50 GHz grade), ports free at
+       edge 35 or 36
      - ``smp_ready``, ``mrg_valid``
    * - rst_cfg_n
      - clk_cfg
@@ -491,8 +614,8 @@ the interface description, section Registers, gives in full:
 
 1. Write COMMAND (0x01) with operation 2. The write is refused, and STATUS
    bit REFUSED set, while BUSY or CORE_RESET is set.
-2. Poll STATUS (0x02) until BUSY is clear. The run takes about 14.7 us, and
-   ``smp_ready`` is low meanwhile.
+2. Poll STATUS (0x02) until BUSY is clear. The run takes about 14.7 us
+   (13.7 us in the 1.50 GHz grade), and ``smp_ready`` is low meanwhile.
 3. DONE and BIST_PASS set means all macros passed. Otherwise BIST_FAIL
    (0x05) has one bit per failing macro, and ABORTED means a core reset cut
    the run short.
@@ -518,12 +641,12 @@ full-rate power.
 ===============  ========  ===============  ===============  ==============
 mode             total     macros           cells            source
 ===============  ========  ===============  ===============  ==============
-func, workload   164.1 mW  127.6 mW         36.5 mW          sign-off run
-shift            16.1 mW   4.90 mW          11.2 mW          own check
+func, workload   164.4 mW  127.6 mW         36.8 mW          sign-off run
+shift            16.3 mW   4.90 mW          11.4 mW          own check
 ===============  ========  ===============  ===============  ==============
 
-Of the functional cell power, 15.8 mW is sequential, 12.1 mW combinational
-and 8.5 mW in the clock tree.
+Of the functional cell power, 15.9 mW is sequential, 12.4 mW combinational
+and 8.6 mW in the clock tree.
 
 Bumps
 ~~~~~
@@ -558,24 +681,26 @@ board) adds to the block's and must fit in what the block leaves.
      - left for the chip
      - source
    * - func, workload
-     - VSS 10.8 mV (1.54%), VDD 10.2 mV (1.45%)
+     - VSS 10.8 mV (1.54%), VDD 10.7 mV (1.52%)
      - 64%
      - 0.86% (6.0 mV)
      - sign-off run
    * - shift
-     - VDD 1.61 mV (0.23%), VSS 1.60 mV (0.23%)
-     - 10%
-     - 2.17% (15.2 mV)
+     - VSS 1.90 mV (0.27%), VDD 1.64 mV (0.23%)
+     - 11%
+     - 2.13% (14.9 mV)
      - own check
 
-The worst functional drop lies at the parameter macro of read 2, at
-(189.555, 21.888) on VSS and (189.555, 22.272) on VDD.
+The worst functional drop on VSS lies at the parameter macro of read 2, at
+(189.555, 21.888), and on VDD at a clock buffer in the logic strip, at
+(267.354, 19.71).
 
 Hand-off files
 --------------
 
 ``make handoff`` builds the views from the routed layout into
-``build/mre/handoff/``.
+``build/mre/handoff/``, and ``make handoff GRADE=fast`` those of the 1.50 GHz
+grade into ``build/mre_fast/handoff/`` (see `Speed grades`_).
 
 .. list-table::
    :header-rows: 1
@@ -627,19 +752,20 @@ GDS merge must fill them, and its LVS must treat them as black boxes. The
 timing models leave out the input driver, since the chip's drivers take its
 place. The kit has one set of extraction rules, so ``mre_max.spef`` and
 ``mre_min.spef`` are equal. The sign-off run saw the same wire capacitance,
-67.38 pF, at all three corners. Each stand-alone SDC holds only at its
+67.30 pF, at all three corners. Each stand-alone SDC holds only at its
 corner, because the port delays include that corner's mean clock arrival:
 late for every maximum delay and early for every minimum delay, as the timer
 takes the reference pin of the committed constraints. Timed on the flat
-netlist, their port slacks lie within 2 ps of the committed constraints'
+netlist, their port slacks lie within 2.6 ps of the committed constraints'
 at SS and FF (``make check-handoff``). The Liberty models' port slacks lie
-within 1.2 ps on the optimistic side of the flat netlist's at SS. In shift
-the model is up to 125 ps more pessimistic on ``scan_out`` hold, for a
-cause that we have not found. The model
-writer drops the exceptions that name ``-through`` or ``-to`` pins (the
-maximum delays between the two functional clocks and the false path into
-the lockup latch). Those exceptions cover paths inside the block, which
-the model does not hold.
+within 1.3 ps on the optimistic side of the flat netlist's at SS. In shift
+the model is up to 22 ps more pessimistic on ``scan_out`` hold, for a cause
+that we have not found. The model writer drops the exceptions that name
+``-through`` or ``-to`` pins (the maximum delays between the two functional
+clocks and the false path into the lockup latch). Those exceptions cover
+paths inside the block, which the model does not hold.
+
+In the release run the check passed all 68 of its checks in 14 sessions.
 
 Estimates
 ---------
@@ -648,13 +774,14 @@ The two SRAM macros come with one typical Liberty view, which serves all
 corners. The figures that rest on it are estimates:
 
 - The macro read and write paths.
-- The arrival at the macro clock pins, which is the latest sink in most
+- The arrival at the macro clock pins, which is the latest sink in half the
   entries of the insertion table.
-- The macros' power, 127.6 of the 164.1 mW at the workload (78%). It is their
-  Liberty power at the workload's activity plus a fixed 3 mW per sample
-  macro and 0.8 mW per parameter macro.
+- The macros' power, 127.6 of the 164.4 mW at the workload (78%). It is
+  their Liberty power at the workload's activity plus a fixed 3 mW per
+  sample macro and 0.8 mW per parameter macro (3.22 and 0.86 mW in the
+  1.50 GHz grade).
 - The macros' share of the static drop. In functional mode it is most of the
-  drop, and the worst point lies at a parameter macro.
+  drop, and the worst point of VSS lies at a parameter macro.
 
 The constraints derate the macros' delays by 10%, twice the 5% that the cells
 carry, for that reason.
@@ -662,24 +789,24 @@ carry, for that reason.
 Known weaknesses
 ----------------
 
-No check fails on the layout. These are the weaknesses that we know of.
+No check fails on the layout of either grade. These are the weaknesses that
+we know of.
 
+- The 1.50 GHz grade is not signed off, since one bench run fails at 666 ps
+  on a read that the testbench makes after the run has ended (see
+  `Speed grades`_).
 - Seven faults seeded into the RTL survive the testbench. None of them shows
   at the ports in a simulation without delays.
 - The equivalence proof of the routed netlist does not check glitches on
   clocks and resets, because the rule that checks them had to be switched off
   for a design with six clocks. Two faults seeded far from the ports ended
   undecided instead of failing with a trace.
-- In shift the insertion delay of ``clk_scan0`` is 371.2 ps at SS, 8.8 ps
-  under the 380 ps that we hold each group clock to. The slowest pin of any
-  clock tree, the input of a macro clock buffer, is at 48.6 ps at SS against
-  the tree's 50 ps.
-- The block has 64,179 placed cells with taps and fill (58,371
+- In shift the insertion delay of ``clk_scan0`` is 371.9 ps at SS, 8.1 ps
+  under the 380 ps that we hold each group clock to. In the 1.50 GHz grade
+  it is 379.6 ps, 0.4 ps under.
+- The block has 64,085 placed cells with taps and fill (58,371
   synthesized), below the planned 80,000, although the number of rereads
   held is at the top of its range.
-- 86 cell outputs drive nothing: the 21 input buffers of the unread
-  ``cfg_wdata[31:11]`` and, for most of the rest, buffers left by timing
-  repair.
 - The hand-off check times shift mode in the plain timer, which passes no
   clock edge through a clock gate whose test enable is held at 1. Registers
   behind the gates are then unclocked there, although the sign-off times
