@@ -51,20 +51,20 @@ Both grades were then rebuilt with the pins placed from release 1.0's pin
 file and without the cells that the scan stitch leaves driving nothing
 (runs 9 and 10, commit 03bac6f), and signed off with ``--record``:
 
-=========================  ===========  ===========  ===========
-figure                     1.40, run 9  1.50, run 8  1.50, run 10
-=========================  ===========  ===========  ===========
-setup at SS (ps)           +37.9        +18.6        +24.7
-hold at FF (ps)            +3.4         +6.0         +8.2
-cells placed               64,085       64,051       64,354
-cell area (um2)            9,770        9,745        9,773
-SLVT share                 9.0%         8.6%         9.3%
-hold cells, area share     2.20%        2.22%        2.40%
-outputs that drive nothing 0            71           0
-power (mW)                 164.4        176.5        176.9
-drop, func                 1.54%        passed       1.70%
-verdict                    PASS         FAIL         OPEN
-=========================  ===========  ===========  ===========
+==========================  ===========  ===========  ============
+figure                      1.40, run 9  1.50, run 8  1.50, run 10
+==========================  ===========  ===========  ============
+setup at SS (ps)            +37.9        +18.6        +24.7
+hold at FF (ps)             +3.4         +6.0         +8.2
+cells placed                64,085       64,051       64,354
+cell area (um2)             9,770        9,745        9,773
+SLVT share                  9.0%         8.6%         9.3%
+hold cells, area share      2.20%        2.22%        2.40%
+dead outputs                0            71           0
+power (mW)                  164.4        176.5        176.9
+drop, func                  1.54%        passed       1.70%
+verdict                     PASS         FAIL         OPEN
+==========================  ===========  ===========  ============
 
 The cell figures are the flow's final report, the rest the sign-off
 command's. Run 8's drop figure was not kept, only its pass. Its 71 dead

@@ -20,6 +20,9 @@ run    grade  commit    stage reached        WNS (ps)    TNS (ps)  hold      ove
 8      1.50   1f45d46   GDS, sign-off        +18.6       0         +6.0      0         0      9,745      10_fast_grade (first run)
 9      1.40   03bac6f   GDS, sign-off        +37.9       0         +3.4      0         0      9,770      10_fast_grade (fixed pins)
 10     1.50   03bac6f   GDS, sign-off        +24.7       0         +8.2      0         0      9,773      10_fast_grade (fixed pins)
+11     1.40   0249ada   make release         +37.9       0         +3.4      0         0      9,770      12_release_1_1
+12     1.50   0249ada   make release,        +24.7       0         +8.2      0         0      9,773      11_fast_closure, 12_release_1_1
+                        stopped at hand-off
 =====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
 
 The grade is the core clock in GHz: 1.40 (714 ps) or 1.50 (666 ps).
@@ -33,7 +36,10 @@ Run 8 was the first routed layout of the 1.50 GHz grade, from working files
 equal to commit 1f45d46, with the sign-off command's slacks. Runs 9 and 10
 rebuilt both grades with the pins fixed from release 1.0 and the dead cells
 removed, in the working checkout at commit 03bac6f, and were the sign-off
-runs that recorded runs/signoff.csv.
+runs that recorded runs/signoff.csv. Runs 11 and 12 are release 1.1, one
+clean clone for both grades, and built the layouts of runs 9 and 10 byte for
+byte. Run 12 stopped at its hand-off check, and its remaining steps were run
+by hand on the same build.
 
 The placed layout of run 5 is ``placed.png`` (flow/image.tcl on the placed
 DEF at 0.25 um a pixel, halved), and the routed one is the README's picture.
