@@ -149,6 +149,8 @@ START after a register port reset, during a run      refused by the core, REFUSE
 BIST after a register port reset, during a run       refused by the core, REFUSED, never BIST_PASS
 THRESHOLD written during a run                       written; used by the next START
 result registers read during a run or capture        the previous copy, unchanged
+result read as the copy at the end of a run lands    the previous copy or the new one, whole; every
+                                                     result register and DONE change at one edge
 START after BIST                                     runs; every word is invalid (counts are 0), so
                                                      every merged sample is an erasure
 core reset during a run or BIST                      ABORTED; results of the previous command kept
@@ -162,3 +164,21 @@ access in the first cycle after a reset ends         taken normally
 After a core reset, the core takes a new request only once it has seen the
 request low, so a request left high across a short core reset is never run
 twice.
+
+At the end of a run the core raises its done level one ``clk_core`` cycle
+after the edge that takes the last merged word. The register port copies
+every result register and sets DONE at the third rising edge of ``clk_cfg``
+after that, once the level has passed its two-flop synchronizer. The copy
+therefore lands 2 to 3 ``clk_cfg`` cycles after the done level rises, which
+is 10.7 to 15.7 ns, or 15 to 22 ``clk_core`` cycles, after the last merged
+word at 714 ps (16 to 24 cycles at 666 ps). A read returns the registers as
+they stand at the edge that sees its request:
+
+- a read whose request is seen at or before the edge of the copy returns the
+  previous copy, and one seen after it returns the new copy, with DONE set;
+- a read requested before the last merged word is taken therefore always
+  returns the previous copy;
+- a read requested between the last merged word and the first STATUS read
+  that shows DONE can return either copy, but once one result register has
+  returned the new copy no later read returns the previous one;
+- every read after a STATUS read that shows DONE returns the new copy.

@@ -110,6 +110,7 @@ module mre_tb;
   real   period_ns = 0.714;
   real   core_skew = 0.18;                // drive delay after a clk_core edge
   real   cfg_skew  = 1.0;                 // drive delay after a clk_cfg edge
+  real   cfg_offset_ns = 1.37;            // first clk_cfg edge
   bit    core_clock_on = 1'b1;
   bit    cfg_clock_on  = 1'b1;
 
@@ -143,9 +144,12 @@ module mre_tb;
 
   // The register port clock starts at an odd phase, so its edges never meet
   // those of clk_core and drift across the clk_core cycle by 2 ps a cycle.
+  // +cfg_offset_ns moves that start, to put the result copy at another point
+  // of the clk_cfg cycle.
   initial begin
     clk_cfg = 1'b0;
-    #1.37;
+    void'($value$plusargs("cfg_offset_ns=%f", cfg_offset_ns));
+    #(cfg_offset_ns);
     forever begin
       #2.5;
       clk_cfg = cfg_clock_on ? !clk_cfg : 1'b0;
