@@ -39,16 +39,14 @@ mkdir -p $(2); status=0; for step in $(3); do \
 done; exit $$status
 endef
 
-# A faster grade's abstract is also compared with the standard grade's, which must be built first.
 check-handoff:
-	@status=0; ( $(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK),$(HANDOFF_STEPS)) ) || status=1; \
-	  $(if $(GRADE_SUFFIX),$(RUN_CHECK) $(HANDOFF_CHECK)/lef_compare.log $(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_OTHER) || status=1;) \
-	  exit $$status
+	@$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK),$(HANDOFF_STEPS))
 
 # ABSTRACTS OF TWO GRADES
 # Both grades go into the same outline of the chip, so their abstracts must agree in the outline,
 # every pin's direction, use, layer and rectangles, the supply pins at the bumps and the
-# obstructions. A missing LEF fails.
+# obstructions. A missing LEF fails. A faster grade's release runs this once the standard grade's
+# views are built.
 LEF_REFERENCE ?= build/mre/handoff/mre.lef
 LEF_OTHER ?= $(if $(GRADE_SUFFIX),$(HANDOFF),build/mre_fast/handoff)/mre.lef
 LEF_COMPARE := tclsh scripts/check_lef_compare.tcl

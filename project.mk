@@ -98,12 +98,13 @@ closure-report: $(CHECKS)/final.spef
 
 # RELEASE
 # make signoff, the floorplan check and the early sign-off on the same build, the hand-off views
-# with their check, the drop maps and the closure report, every own check's bad case, and last the
-# sign-off command's release bars.
+# with their check, the drop maps and the closure report, every own check's bad case, a faster
+# grade's abstract against the standard grade's, and last the sign-off command's release bars.
 .PHONY: release
 release: signoff
 	$(MAKE) check-floorplan early handoff check-handoff handoff-reports closure-report
 	$(MAKE) test-check-floorplan test-check-route test-own-checks test-check-handoff test-check-lef-compare
+	$(if $(GRADE_SUFFIX),$(MAKE) check-lef-compare)
 	$(SIGNOFF) --release --out build/signoff_release$(GRADE_SUFFIX)
 
 # GRADE DESCRIPTION
