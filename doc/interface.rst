@@ -165,6 +165,14 @@ After a core reset, the core takes a new request only once it has seen the
 request low, so a request left high across a short core reset is never run
 twice.
 
+CORE_RESET follows the core's reset level through a two-flop synchronizer in
+the register port. The level falls one ``clk_core`` cycle before
+``smp_ready`` rises, and CORE_RESET falls at the second rising edge of
+``clk_cfg`` after that, 5 to 10 ns later. A COMMAND write whose request is
+seen at or before that edge is refused, so a master that has reset the core
+waits for STATUS to show CORE_RESET low before it writes a command, rather
+than for a count of ``clk_core`` cycles.
+
 At the end of a run the core raises its done level one ``clk_core`` cycle
 after the edge that takes the last merged word. The register port copies
 every result register and sets DONE at the third rising edge of ``clk_cfg``
