@@ -1,5 +1,6 @@
 # MODEL AND CASES
-.PHONY: scan-description doc-image cases model-test bench mutants coverage equiv ci ci-flow signoff tools-check check-route test-check-route bumps
+.PHONY: scan-description doc-image cases model-test bench mutants coverage equiv ci ci-flow signoff tools-check check-route test-check-route bumps \
+  bench-phases test-bench-phases
 
 cases:
 	python3 model/gen_cases.py --reads $(READS)
@@ -21,6 +22,30 @@ mutants: $(GRADE_DESIGN)
 coverage: $(GRADE_DESIGN)
 	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff_coverage$(GRADE_SUFFIX)
 
+# BENCH AT SEVERAL PHASES
+# Every bench run on the RTL at each pair of clk_core period and clk_cfg start offset in the pair
+# file, four runs at a time. Sign-off runs the bench at one period only, where the result copy
+# falls at one point of the clk_cfg cycle, so the pairs spread the registers run's last merged
+# word over that cycle and the script fails unless it reaches every eighth of it.
+BENCH_PHASES := build/bench_phases
+BENCH_PAIRS := tests/cases/bench_phases.txt
+BENCH_PHASES_RUN = BENCH_SIMULATOR="$(SIMULATION_ONE_THREAD)" BENCH_JOBS=4 BENCH_TIME_LIMIT=60 \
+  tclsh scripts/bench_phases.tcl design.json $(BENCH_PAIRS)
+
+bench-phases:
+	rm -rf $(BENCH_PHASES) && mkdir -p $(BENCH_PHASES)
+	$(BENCH_PHASES_RUN) $(BENCH_PHASES) rtl
+
+# The bad case must fail a run that passed in the last make bench-phases on the RTL, since a
+# failure of both would say nothing about the fault.
+test-bench-phases:
+	@test -f $(BENCH_PHASES)/summary.txt || { echo "no $(BENCH_PHASES)/summary.txt, make bench-phases first"; exit 1; }
+	$(call patched_rtl,$(BENCH_PHASES)_bad,tests/cases/bench_phases_bad/fault.patch)
+	! $(BENCH_PHASES_RUN) $(BENCH_PHASES)_bad/runs $(BENCH_PHASES)_bad/rtl > $(BENCH_PHASES)_bad/summary.log
+	@awk -F: 'FNR == NR { if (/^FAIL  [^:]*: [A-Z]+, /) good[$$1] = 1; next } /^FAIL  .*: FAIL, / && !($$1 in good) { print; count++ } \
+	  END { if (!count) print "no run failed on the bad RTL alone"; exit !count }' $(BENCH_PHASES)/summary.txt $(BENCH_PHASES)_bad/summary.log
+	@$(call EXPECT_FAILURE,$(BENCH_PHASES)_bad/summary.log)
+
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan held off. A miss
 # fails here unless signoff/pending lists it under flow_equivalence.
@@ -39,10 +64,11 @@ test-check-route:
 # CONTINUOUS INTEGRATION
 # Both grades run their bench at their own period and their flow through detailed routing, with
 # the early sign-off, the floorplan check and the equivalence proof. Coverage and mutants do not
-# depend on the period, so they run once.
+# depend on the period, so they run once. The bench also runs at every pair of the pair file.
 ci: tools-check model-test
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci$(GRADE_SUFFIX)
 	$(MAKE) GRADE=fast bench
+	$(MAKE) bench-phases test-bench-phases
 	$(MAKE) ci-flow
 	$(MAKE) GRADE=fast ci-flow
 
@@ -98,11 +124,13 @@ closure-report: $(CHECKS)/final.spef
 
 # RELEASE
 # make signoff, the floorplan check and the early sign-off on the same build, the hand-off views
-# with their check, the drop maps and the closure report, every own check's bad case, a faster
-# grade's abstract against the standard grade's, and last the sign-off command's release bars.
+# with their check, the drop maps and the closure report, the bench at every pair of periods and
+# offsets (once, with the standard grade, since it runs on the RTL), every own check's bad case, a
+# faster grade's abstract against the standard grade's, and last the sign-off command's release bars.
 .PHONY: release
 release: signoff
 	$(MAKE) check-floorplan early handoff check-handoff handoff-reports closure-report
+	$(if $(GRADE_SUFFIX),,$(MAKE) bench-phases test-bench-phases)
 	$(MAKE) test-check-floorplan test-check-route test-own-checks test-check-handoff test-check-lef-compare
 	$(if $(GRADE_SUFFIX),$(MAKE) check-lef-compare)
 	$(SIGNOFF) --release --out build/signoff_release$(GRADE_SUFFIX)

@@ -188,6 +188,12 @@ test command:
   and the 1.50 GHz grade's bench at its own period
   (`signoff run signoff/mre_fast.toml --only lock,design,bench`, open on the
   run listed in tb/pending);
+- every testbench run on the RTL at each pair of `clk_core` period and
+  `clk_cfg` start offset in tests/cases/bench_phases.txt, four at a time,
+  which must also place the registers run's last merged word in every
+  eighth of the `clk_cfg` cycle (`make bench-phases`), and its failing bad
+  case, in which the core raises done 20 merged words early
+  (`make test-bench-phases`);
 - for each grade, the flow at full size through detailed routing, the
   floorplan check and its failing bad case, `signoff run --early` on the
   placed DEF, the routed-flow gate and its failing bad case, and the
