@@ -91,3 +91,12 @@ reason = "the accepted bit is held while the acknowledge is high and taken on th
 scheme = "qualified"
 from = ["u_sequencer.result_counts", "u_sequencer.result_started", "u_sequencer.result_overflow", "u_sequencer.result_bad_index", "u_sequencer.result_unstarted", "u_sequencer.result_segmap", "u_sequencer.masked", "u_sequencer.cycles_high", "u_sequencer.cycles_low", "u_bist.fail"]
 reason = "results change only while a command runs and are copied on the synchronized done level"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/early_done.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/late_capture_copy.patch"
+fails = "bench:run/test=registers"

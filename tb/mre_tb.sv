@@ -416,9 +416,11 @@ module mre_tb;
   bit     cfg_acted         = 1'b0;
   logic   cfg_req_last      = 1'b0;
   logic   cfg_ack_last      = 1'b0;
+  real    cfg_rise_ns       = 0.0;       // last rising edge of clk_cfg
 
   always @(posedge clk_cfg) begin
     cfg_cycle = cfg_cycle + 1;
+    cfg_rise_ns = $realtime;
 
     if (rst_cfg_n !== 1'b1) begin
       cfg_low_run = cfg_low_run + 1;
@@ -466,6 +468,13 @@ module mre_tb;
   longint ack_core_cycle = 0;             // clk_core cycle of the last acknowledge
   longint ack_cfg_cycle  = 0;
   bit     cfg_lock       = 1'b0;          // one access at a time from forked threads
+  real    request_ns     = 0.0;           // when the last access raised cfg_req
+
+  // RESULT COPY WINDOW
+  bit     copy_expected     = 1'b0;       // a START was accepted, so the next copy brings its results
+  real    done_seen_ns      = -1.0;       // first STATUS read with DONE after its last merged word
+  real    first_new_ns      = -1.0;       // request of the first result read that returned the new copy
+  logic [7:0] first_new_address;
 
   task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata);
@@ -475,6 +484,7 @@ module mre_tb;
     cfg_lock = 1'b1;
     cfg_ticks(1);
     cfg_req = 1'b1;
+    request_ns = $realtime;
     cfg_we = write;
     cfg_addr = address;
     cfg_wdata = wdata;
@@ -494,6 +504,9 @@ module mre_tb;
     end
     ack_core_cycle = core_cycle;
     ack_cfg_cycle = cfg_cycle;
+    if (!write && address == ADDR_STATUS && rdata[DONE] === 1'b1 && copy_expected && merge_count >= WORDS &&
+        done_seen_ns < 0.0)
+      end_of_run();
     cfg_req = 1'b0;
     cfg_we = 1'b0;
     cfg_lock = 1'b0;
@@ -525,6 +538,79 @@ module mre_tb;
       return CAPTURE_MASK;
     return 32'hFFFF_FFFF;
   endfunction
+
+  // The phase is taken from the latest clk_cfg edge rather than at the last
+  // word, so that an edge in the same time step as that word counts as phase 0.
+  task automatic end_of_run;
+    longint phase_ps;
+    done_seen_ns = $realtime;
+    phase_ps = (longint'(last_word_time * 1000.0) - longint'(cfg_rise_ns * 1000.0)) % 5000;
+    if (phase_ps < 0)
+      phase_ps = phase_ps + 5000;
+    $display("END OF RUN last_word_ns=%0.3f cfg_phase_ns=%0.3f first_new_read_ns=%s done_seen_ns=%0.3f",
+             last_word_time, phase_ps / 1000.0,
+             first_new_ns < 0.0 ? "-1" : $sformatf("%0.3f", first_new_ns), done_seen_ns);
+  endtask
+
+  // The copy that a computed run brings to a result register. CYCLES is
+  // held to the same span as check_cycles allows.
+  function automatic bit new_result(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] want;
+    longint span;
+    if (address == ADDR_CYCLES) begin
+      span = last_word_cycle - run_start_cycle;
+      return span - longint'(value) >= -2 && span - longint'(value) <= 30;
+    end
+    want = address == ADDR_CAPTURE ? run_capture : 32'h0;
+    for (int r = 0; r < reads; r++)
+      if (address == ADDR_COUNT + r)
+        want = run_count[r];
+    for (int s = 0; s < SEGMENTS; s++)
+      for (int r = 0; r < run_reads; r++)
+        if (run_count[r] <= 24 * s + 20) begin
+          if (address == ADDR_MASKED + r)
+            want = want + 1;
+          if (address == ADDR_SEGMAP + s / 32)
+            want[s % 32] = 1'b1;
+        end
+    return (value & result_mask(address)) === (want & result_mask(address));
+  endfunction
+
+  // Judges a result read by the time of its request: the previous copy before
+  // the last merged word, the new copy once DONE has been seen, and either in
+  // between, but never the previous copy again after the new one was read.
+  task automatic check_result(input logic [7:0] address, input logic [31:0] previous, input string what);
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit is_previous;
+    bit is_new;
+    reg_read(address, value);
+    mask = result_mask(address);
+    is_previous = (value & mask) === (previous & mask);
+    is_new = copy_expected && new_result(address, value);
+    if (!copy_expected || merge_count < WORDS || request_ns < last_word_time) begin
+      if (!is_previous)
+        fail($sformatf("%s: register %h requested at %0.3f ns, before the last merged word, reads %h, expected the previous copy %h (mask %h)",
+                       what, address, request_ns, value, previous, mask));
+    end
+    else if (done_seen_ns >= 0.0 && request_ns > done_seen_ns) begin
+      if (!is_new)
+        fail($sformatf("%s: register %h requested at %0.3f ns, after DONE was seen at %0.3f ns, reads %h, not the new copy",
+                       what, address, request_ns, done_seen_ns, value));
+    end
+    else if (!is_previous && !is_new)
+      fail($sformatf("%s: register %h requested at %0.3f ns, after the last merged word at %0.3f ns, reads %h, neither copy",
+                     what, address, request_ns, last_word_time, value));
+    else if (!is_previous) begin
+      if (first_new_ns < 0.0) begin
+        first_new_ns = request_ns;
+        first_new_address = address;
+      end
+    end
+    else if (!is_new && first_new_ns >= 0.0)
+      fail($sformatf("%s: register %h requested at %0.3f ns reads the previous copy %h, after register %h returned the new copy (requested at %0.3f ns)",
+                     what, address, request_ns, value, first_new_address, first_new_ns));
+  endtask
 
   task automatic read_status(output logic [31:0] status);
     reg_read(ADDR_STATUS, status);
@@ -705,6 +791,9 @@ module mre_tb;
     run_open = 1'b1;
     send_command(OP_START, n);
     run_start_cycle = ack_core_cycle;
+    copy_expected = 1'b1;
+    done_seen_ns = -1.0;
+    first_new_ns = -1.0;
     core_ticks(24);
     capture_closed = 1'b1;
     for (int r = 0; r < 8; r++)
@@ -952,9 +1041,30 @@ module mre_tb;
                                input logic [31:0] capture);
     while (!stop) begin
       for (int r = 0; r < 5 && !stop; r++)
-        check_register(ADDR_COUNT + r, counts[r], result_mask(ADDR_COUNT), what);
-      check_register(ADDR_CAPTURE, capture, CAPTURE_MASK, what);
+        check_result(ADDR_COUNT + r, counts[r], what);
+      check_result(ADDR_CAPTURE, capture, what);
     end
+  endtask
+
+  // Every result register in turn, then STATUS, from the last merged word
+  // until DONE is seen. The run is the first since reset, so the previous
+  // copy reads 0 throughout.
+  task automatic watch_copy(input string what);
+    logic [31:0] status;
+    status = 32'h0;
+    for (int pass = 0; pass < 4 && !status[DONE]; pass++) begin
+      for (int r = 0; r < 5; r++)
+        check_result(ADDR_COUNT + r, 32'h0, what);
+      check_result(ADDR_CAPTURE, 32'h0, what);
+      check_result(ADDR_CYCLES, 32'h0, what);
+      for (int r = 0; r < 5; r++)
+        check_result(ADDR_MASKED + r, 32'h0, what);
+      for (int k = 0; k < 8; k++)
+        check_result(ADDR_SEGMAP + k, 32'h0, what);
+      read_status(status);
+    end
+    if (!status[DONE])
+      fail($sformatf("%s: DONE not seen in four passes over the result registers", what));
   endtask
 
   task automatic test_registers;
@@ -999,6 +1109,7 @@ module mre_tb;
         reg_write(ADDR_COUNT, 32'h0000_0555);
         reg_write(ADDR_CYCLES, 32'h0000_0555);
         watch_results("results read during a run", stop, counts, 32'h0);
+        watch_copy("results read as the copy lands");
       end
       begin
         wait (merge_count >= WORDS);
