@@ -646,6 +646,20 @@ module mre_tb;
       fail($sformatf("BUSY still set after %0d clk_cfg cycles (STATUS %h)", max_cfg_cycles, status));
   endtask
 
+  // A COMMAND write is refused until CORE_RESET has passed the register port's
+  // synchronizer, up to two clk_cfg cycles after smp_ready rises, so a command
+  // after a core reset waits for the flag rather than for a count of clk_core cycles.
+  task automatic wait_core_reset_clear(input int max_cfg_cycles);
+    logic [31:0] status;
+    longint deadline;
+    deadline = cfg_cycle + max_cfg_cycles;
+    do
+      read_status(status);
+    while (status[CORE_RESET] && cfg_cycle <= deadline);
+    if (status[CORE_RESET])
+      fail($sformatf("CORE_RESET still set after %0d clk_cfg cycles (STATUS %h)", max_cfg_cycles, status));
+  endtask
+
   task automatic read_id;
     logic [31:0] value;
     reg_read(ADDR_ID, value);
@@ -1272,6 +1286,7 @@ module mre_tb;
     check_status(status, 0, 0, 1, 1, 0, -1, 1, "BIST cut short by a core reset");
     check_register(ADDR_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after an aborted BIST");
     wait_core_free();
+    wait_core_reset_clear(8);
 
     // REGISTER PORT RESET DURING BIST
     send_command(OP_BIST, 0);
@@ -1482,6 +1497,7 @@ module mre_tb;
       wait_not_busy(40, status);
       check_status(status, 0, 0, 0, 1, 0, -1, 0, {what, ", then a core reset"});
       wait_core_free();
+      wait_core_reset_clear(8);
     end
     else begin
       check_status(status, 0, 0, 0, 0, 0, 0, 0, what);
@@ -1617,6 +1633,10 @@ module mre_tb;
           fail($sformatf("STATUS reads %h after shift", value));
       end
     join
+
+    // The join follows a register access, which can end in the time step of a
+    // clk_core edge. Realign first, or that edge and the next take the same word.
+    core_ticks(1);
     send_read(0, 1'b0, 1022, 0);
     send_read(1, 1'b1, 3071, 0);
     smp_idle();
