@@ -539,6 +539,16 @@ strip, and a tree on M5 and above to every register and macro clock pin.
 Insertion delay from ``clk_core`` is at most 380 ps and skew at most 60 ps over
 all core sinks at every corner.
 
+Each scan clock enters its group mux through two buffers, one by its pin and
+one half way to the muxes. ``clk_scan0`` also feeds the register port mux
+beside them. The tree builder runs one trunk for both, splits it next to the
+muxes through a branch buffer and a leaf buffer, and delays the register
+port's side to meet group 0. That put the group-0 mux 45 to 50 ps behind the
+other group muxes, and ``clk_scan0`` at 379.6 ps in shift at SS in the
+1.50 GHz grade. The clock tree stage therefore moves the group-0 mux onto the
+trunk ahead of the split and takes as many delay buffers off the register
+port's side, which keeps the two sides balanced (runs/14).
+
 Size
 ----
 

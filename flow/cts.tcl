@@ -170,6 +170,71 @@ foreach entry $macro_clocks {
     [$macro_net getName] [expr {[lindex $best 0] / double($dbu)}]]
   incr index
 }
+
+# SCAN CLOCK ENTRY
+# clk_scan0 feeds both the group-0 mux and the register port mux. The builder runs one trunk to
+# the muxes, splits it there through a branch buffer and a leaf buffer, and lengthens the register
+# port's side with a chain of delay buffers to meet group 0. Those two buffers put the group-0 mux
+# 45 to 50 ps behind the other group muxes, so the mux is moved onto the trunk ahead of the split,
+# and the register port's side gives up as many delay buffers to stay balanced with it.
+proc remove_buffer {buffer} {
+  set input [input_net $buffer]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+foreach inst $muxes {
+  if {![regexp {g_group} [plain_name $inst]]} continue
+  set pin [$inst findITerm A1]
+  set net [$pin getNet]
+  set trunk ""
+  set skipped 0
+  while {[set driver [driver_of $net]] ne ""} {
+    set buffer [$driver getInst]
+    if {[[$buffer getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} break
+    incr skipped
+    if {[llength [$net getITerms]] > 2} {
+      set trunk [input_net $buffer]
+      break
+    }
+    set net [input_net $buffer]
+  }
+  if {$trunk eq ""} continue
+
+  set old_net [$pin getNet]
+  $pin disconnect
+  $pin connect $trunk
+  set removed {}
+  while {$old_net ne "" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set buffer [[driver_of $old_net] getInst]
+    set next [input_net $buffer]
+    lappend removed [$buffer getName]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+    set old_net $next
+  }
+
+  # Delay buffers come off the register port's side next to its mux, where the chain stands.
+  set register_pin [[$block findInst u_clocks.u_register_mux.u_cell] findITerm A1]
+  for {set count 0} {$count < $skipped} {incr count} {
+    set net [$register_pin getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [$net getITerms]] != 2} break
+    set buffer [$driver getInst]
+    if {[[$buffer getMaster] getName] ni $clock_buffers || [llength [[input_net $buffer] getITerms]] != 2} break
+    lappend removed [$buffer getName]
+    remove_buffer $buffer
+  }
+  puts "cts: [plain_name $inst] moved onto [$trunk getName] past $skipped buffers, removed [join $removed]"
+}
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE
