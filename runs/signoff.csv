@@ -2,32 +2,32 @@ name,figure,value
 mre,bench_merge_end_ns,30854
 mre,bench_merge_start_ns,26469
 mre,bench_sector_cycles,12346
-mre,cell_area_um2,9770.01
+mre,cell_area_um2,9712.35
 mre,core_area_um2,34183.5
 mre,die_area_um2,100714
 mre,excepted_endpoints,1607
 mre,exceptions,14
-mre,hold_slack_ns,0.003408
+mre,hold_slack_ns,0.006147
 mre,max_delays_ns,13.714
 mre,period_ns,0.714
-mre,power_mw,164.439
-mre,setup_slack_ns,0.037941
+mre,power_mw,164.219
+mre,setup_slack_ns,0.027414
 mre,synth_cells,58371
 mre,timed_endpoints,46289
-mre,wire_length_um,503703
+mre,wire_length_um,495695
 mre_fast,bench_merge_end_ns,28786
 mre_fast,bench_merge_start_ns,24696
 mre_fast,bench_sector_cycles,12346
-mre_fast,cell_area_um2,9772.62
+mre_fast,cell_area_um2,9822.81
 mre_fast,core_area_um2,34183.5
 mre_fast,die_area_um2,100714
 mre_fast,excepted_endpoints,1607
 mre_fast,exceptions,14
-mre_fast,hold_slack_ns,0.008198
+mre_fast,hold_slack_ns,0.003881
 mre_fast,max_delays_ns,13.666
 mre_fast,period_ns,0.666
-mre_fast,power_mw,176.896
-mre_fast,setup_slack_ns,0.024661
+mre_fast,power_mw,176.78
+mre_fast,setup_slack_ns,0.015769
 mre_fast,synth_cells,58240
 mre_fast,timed_endpoints,46289
-mre_fast,wire_length_um,503391
+mre_fast,wire_length_um,507100
