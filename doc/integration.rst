@@ -114,13 +114,12 @@ at 666 ps. Its scan chain description, ``mre_fast.scan_chains.txt``, has the
 same chains and lengths as the 1.40 GHz grade's, with its own order of
 flops.
 
-One of these views is open. In the release run the hand-off check found the
-port delays of ``mre_shift_SS.sdc`` of the 1.50 GHz grade 5.4 to 7.6 ps from
-the committed constraints, against a bar of 5 ps, as if that file took a
-``clk_scan0`` arrival about 7.6 ps from the committed constraints' reference
-register (runs/12). Every other view of the grade passed. Until this is
-mended, time the 1.50 GHz grade's shift mode at SS with the committed
-constraints rather than with that file.
+In the release run the hand-off check found the port delays of
+``mre_shift_SS.sdc`` of the 1.50 GHz grade 5.4 to 7.6 ps from the committed
+constraints, against a bar of 5 ps (runs/12). The check's own timer had left
+the registers behind the clock gates without a rising clock in shift, so it
+took another reference register than sign-off does. With that mended, views
+rebuilt from the same layouts pass in both grades, within 1.7 ps (runs/15).
 
 The 1.50 GHz grade is not signed off. Its sign-off is open on one bench run,
 test=registers, which ``tb/pending`` lists. At 666 ps the run fails on a
@@ -753,14 +752,15 @@ timing models leave out the input driver, since the chip's drivers take its
 place. The kit has one set of extraction rules, so ``mre_max.spef`` and
 ``mre_min.spef`` are equal. The sign-off run saw the same wire capacitance,
 67.30 pF, at all three corners. Each stand-alone SDC holds only at its
-corner, because the port delays include that corner's mean clock arrival:
-late for every maximum delay and early for every minimum delay, as the timer
-takes the reference pin of the committed constraints. Timed on the flat
-netlist, their port slacks lie within 2.6 ps of the committed constraints'
-at SS and FF (``make check-handoff``). The Liberty models' port slacks lie
-within 1.3 ps on the optimistic side of the flat netlist's at SS. In shift
-the model is up to 22 ps more pessimistic on ``scan_out`` hold, for a cause
-that we have not found. The model writer drops the exceptions that name
+corner, because the port delays include that corner's clock arrival at the
+reference register of the committed constraints: late for every maximum
+delay and early for every minimum delay, as the timer takes that reference
+pin. Each file names its reference registers and their arrivals in its
+header. Timed on the flat netlist, their port slacks lie within 1.7 ps of the
+committed constraints' at SS and FF in both grades (``make check-handoff``).
+The Liberty models' port slacks lie within 1.7 ps on the optimistic side of
+the flat netlist's at SS, and up to 15.8 ps on the pessimistic side
+(``cfg_addr`` setup) in both modes. The model writer drops the exceptions that name
 ``-through`` or ``-to`` pins (the maximum delays between the two functional
 clocks and the false path into the lockup latch). Those exceptions cover
 paths inside the block, which the model does not hold.

@@ -16,7 +16,7 @@ read_spef $handoff_dir/[expr {$corner eq "FF" ? "mre_min.spef" : "mre_max.spef"}
 # Each constraint command is wrapped, so that a call made from the constraint files themselves is
 # kept with its source line and its objects by name. Calls from inside procedures are not kept.
 set recorded {}
-set mean_arrival {}
+set reference {}
 
 proc object_words {value} {
   set types {Port get_ports Pin get_pins Clock get_clocks LibertyCell get_lib_cells Instance get_cells Net get_nets}
@@ -50,11 +50,14 @@ proc bus_names {names} {
   return $written
 }
 
-# MEAN CLOCK ARRIVAL
-# {early late}: the mean arrival of the clock's rising edge at the clock pins of its rising-edge
-# registers, with the derates in place. Macros and clock gates are left out, as in the committed
-# constraints' own mean.
-proc clock_arrival {clock_name} {
+# REFERENCE REGISTER
+# {pin early late}: the register that the committed constraints take as their -reference_pin, and
+# the early and late arrival of the clock's rising edge there, with the derates in place. It is
+# found as sign-off finds it. Every register that the clock reaches counts on its own active edge,
+# latches and falling-edge registers too, at the midpoint of its early and late arrival. Macros
+# and cells with a clock output are left out. The rising-edge register nearest the mean of those
+# midpoints wins, and the first by name among equals.
+proc reference_arrival {clock_name} {
   foreach clock [all_clocks] {
     if {![$clock is_virtual] && ![$clock is_propagated]} { set_propagated_clock $clock }
   }
@@ -66,39 +69,62 @@ proc clock_arrival {clock_name} {
   }
 
   set clock [lindex [get_clocks $clock_name] 0]
-  set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
-  set early_sum 0.0
-  set late_sum 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell ref_name] in $macro_masters || [get_property $cell is_clock_gate]} continue
-    with_output_to_variable text [list report_arrival -digits 6 $pin]
-    if {![regexp "\\($clock_name \\^\\) r (\[^\\s:\]+):(\\S+)" $text -> early late]
-        || ![string is double -strict $early] || ![string is double -strict $late]} {
-      error "no rising arrival of $clock_name at [get_full_name $pin]: $text"
+  set edge_times [lmap time [$clock waveform] { sta::time_sta_ui $time }]
+  set sinks {}
+  foreach {source mark edge_time} [list rise ^ [lindex $edge_times 0] fall v [lindex $edge_times 1]] {
+    foreach pin [all_registers -${source}_clock $clock -clock_pins] {
+      set cell [$pin instance]
+      if {[get_property $cell ref_name] in $macro_masters} continue
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
+      with_output_to_variable text [list report_arrival -digits 6 $pin]
+      set head "($clock_name $mark) r "
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] {%[^:]:%s f %[^:]:%s} \
+            rise_early rise_late fall_early fall_late] != 4} {
+        error "no arrival of $clock_name $source at [get_full_name $pin]: $text"
+      }
+      set times [lmap time [list $rise_early $rise_late $fall_early $fall_late] {
+        expr {[string is double -strict $time] ? $time - $edge_time : ""}
+      }]
+      lassign $times rise_early rise_late fall_early fall_late
+      if {($rise_early ne "") == ($fall_early ne "")} {
+        error "$clock_name $source reaches [get_full_name $pin] on no single edge: $text"
+      }
+      set upright [expr {$source eq "rise" && $rise_early ne ""}]
+      set early [expr {$rise_early ne "" ? $rise_early : $fall_early}]
+      set late [expr {$rise_late ne "" ? $rise_late : $fall_late}]
+      dict set sinks [get_full_name $pin] [list [expr {($early + $late) / 2}] $early $late $upright]
     }
-    set early_sum [expr {$early_sum + $early - $edge}]
-    set late_sum [expr {$late_sum + $late - $edge}]
-    incr count
   }
-  if {!$count} { error "$clock_name reaches no register" }
-  return [list [expr {$early_sum / $count}] [expr {$late_sum / $count}]]
+  if {![dict size $sinks]} { error "$clock_name reaches no register" }
+
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry [dict values $sinks] { lindex $entry 0 }]] / [dict size $sinks]}]
+  set ranked {}
+  dict for {name entry} $sinks {
+    lassign $entry midpoint early late upright
+    if {$upright} { lappend ranked [list [expr {abs($midpoint - $mean)}] $name $early $late] }
+  }
+  if {![llength $ranked]} { error "$clock_name reaches no register on its rising edge" }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name early late
+  puts [format "%s: %d registers, mean %.3f ps, reference %s at %.3f:%.3f ps" \
+    $clock_name [dict size $sinks] $mean $name $early $late]
+  return [list $name $early $late]
 }
 
 # PORT DELAYS
 # -reference_pin PIN counts the delay from the clock's arrival at PIN, and the timer takes that
 # arrival late for every -max delay and early for every -min delay, on outputs as on inputs. A plain
-# number can't follow the derate, so each side takes the same mean arrival. The midpoint left the
-# ports up to 26 ps off the committed constraints at SS.
+# number can't follow the derate, so each side takes the reference register's own arrival. The
+# midpoint left the ports up to 26 ps off the committed constraints at SS.
 proc port_delay {command words} {
-  global mean_arrival
+  global reference
   set index [lsearch -exact $words -reference_pin]
   if {$index < 0} { return [list $words] }
   set words [lreplace $words $index [expr {$index + 1}]]
   set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
-  if {![dict exists $mean_arrival $clock]} { dict set mean_arrival $clock [clock_arrival $clock] }
-  lassign [dict get $mean_arrival $clock] early late
+  if {![dict exists $reference $clock]} { dict set reference $clock [reference_arrival $clock] }
+  lassign [dict get $reference $clock] pin early late
 
   # One delay for both sides becomes two, since each side takes its own arrival
   set sides [lmap side {-max -min} { if {$side ni $words} continue; set side }]
@@ -230,11 +256,14 @@ foreach entry $recorded {
   append sdc_body [join [lmap word $words { written_word $word }]] \n
 }
 
-puts $output "# Port delays count from the clock ports and include the mean clock arrival at the registers"
-puts $output "# at $corner, so another corner needs its own file. Every -max delay takes the late mean and"
-puts $output "# every -min delay the early one. Mean arrivals in ps:"
-puts $output [format "#   %-10s %7s %7s" clock early late]
-dict for {clock arrival} $mean_arrival { puts $output [format "#   %-10s %7.1f %7.1f" $clock {*}$arrival] }
+puts $output "# Port delays count from the clock ports and include the clock arrival at the reference register"
+puts $output "# of the committed constraints at $corner, so another corner needs its own file. Every -max delay"
+puts $output "# takes the late arrival and every -min delay the early one. Arrivals in ps:"
+puts $output [format "#   %-10s %7s %7s  %s" clock early late register]
+dict for {clock entry} $reference {
+  lassign $entry pin early late
+  puts $output [format "#   %-10s %7.1f %7.1f  %s" $clock $early $late $pin]
+}
 puts -nonewline $output $sdc_body
 
 puts $output "\n# CLOCK TREES"

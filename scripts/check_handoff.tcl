@@ -47,6 +47,24 @@ proc bus_base {name} {
   return $base
 }
 
+# The kit's clock gates give GCLK its rising arc only in a timing group without a condition, and
+# OpenSTA turns such a group off once another group's condition is held true, as SE is by scan_en in
+# shift. Every register behind a gate would then have no rising clock, so it would drop out of the
+# mean that at_mean_arrival takes and its paths would go untimed, where sign-off times them. Each
+# gate's SE is therefore cut from scan_en and held at 0 before the constraints are read, which
+# leaves the rising arc on in both modes and, in func, changes nothing.
+proc free_gate_test_enables {} {
+  set freed 0
+  foreach cell [get_cells *] {
+    if {![get_property $cell is_clock_gate]} continue
+    set pin [get_pins -of_objects $cell -filter "name == SE"]
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    set_case_analysis 0 $pin
+    incr freed
+  }
+  check [expr {$freed > 0}] "SE of $freed clock gates cut from scan_en, so that the gates pass the rising edge"
+}
+
 # {name direction} of every bit of the Liberty cell's ports.
 proc liberty_pins {cell} {
   set pins {}
@@ -198,6 +216,7 @@ switch $step {
     foreach library [corner_libraries $corner] { read_liberty $library }
     link_netlist [view mre.v] mre
     read_spef [view [expr {$corner eq "FF" ? "mre_min.spef" : "mre_max.spef"}]]
+    free_gate_test_enables
     set ::handoff_view 1
     set ::clock_tree_built 1
     read_sdc constraints/mre_$mode.sdc
@@ -373,6 +392,7 @@ switch $step {
       "[file tail $spef]: every loaded net annotated ($unannotated drivers without a load, [llength $loaded] loaded unannotated, $partial partial)"
 
     # Constraints
+    free_gate_test_enables
     set sdc [view mre_${mode}_$corner.sdc]
     read_constraints $sdc [file tail $sdc]
     set findings [setup_findings]
@@ -402,9 +422,9 @@ switch $step {
 
     # Stand-alone against committed
     # The timer takes a reference pin's late arrival for every -max delay and its early arrival for
-    # every -min delay, while the hand-off SDC captures outputs on the side that each check calls for.
-    # Its outputs are therefore pessimistic by up to the spread between early and late mean arrival,
-    # and its inputs should match. Both SDCs are held to each other at SS and FF, the corners of the
+    # every -min delay, and the hand-off SDC writes the same two arrivals of the same reference
+    # register as numbers. The two should therefore match, apart from where the router's arrivals
+    # differ from this timer's. Both SDCs are held to each other at SS and FF, the corners of the
     # setup and hold limits. The set_max_delay bounds are compared too, because a bound from a port
     # counts that port's input delay in the same way under both.
     if {$corner in {SS FF}} {

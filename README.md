@@ -64,8 +64,8 @@ and pins. The **1.40 GHz grade is signed off**: `make release` in a clean
 clone gives **SIGNOFF PASS** from `make signoff` (30 checks passed, lock, goals and record among them) and **SIGNOFF PASS** from `signoff run --release` on the same build, and every one of the project's own checks passes.
 The **1.50 GHz grade is not signed off**: `make release GRADE=fast` gives
 **SIGNOFF OPEN** from `make signoff` (26 passed; open: bench, coverage, mutants, gatesim, each listed in tb/pending) and **SIGNOFF FAIL** from `signoff run --release`, whose bars allow nothing open. Every timing, layout, drop and deck check of it passes, and
-its own checks pass, but one of its hand-off views fails its check (see
-Open). What stays open in sign-off is one run of the locked testbench,
+its own checks pass, but in release 1.1 one of its hand-off views failed its
+check (see Open). What stays open in sign-off is one run of the locked testbench,
 test=registers, which fails at 666 ps on a read of CAPTURE that the testbench
 makes after the run has ended, and the gate-level runs, coverage and mutants
 that this run stops ([runs/10_fast_grade.rst](runs/10_fast_grade.rst),
@@ -108,16 +108,19 @@ Closed:
 - CI (`.ci/run` in a clean clone with an empty HOME) carries both grades
   through detailed routing; it passed in 14 minutes at commit 0249ada, beside the release run.
 
-Open (these are weaknesses we list; only the first two are failing checks):
+Open (these are weaknesses we list; only the first is a failing check):
 
 - The 1.50 GHz grade's testbench run test=registers fails, as above. The
   testbench is locked for this release, so it is listed in tb/pending and
   the 1.50 GHz grade is not signed off.
-- The 1.50 GHz grade's hand-off check fails on one view: the port delays of
-  the stand-alone shift SDC at SS lie 5.4 to 7.6 ps from the committed
-  constraints (bar 5 ps), for a cause not found. `make release GRADE=fast`
-  stopped there, and its remaining steps ran by hand on the same build
-  ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)).
+- In release 1.1 the 1.50 GHz grade's hand-off check failed on one view:
+  the port delays of the stand-alone shift SDC at SS lay 5.4 to 7.6 ps from
+  the committed constraints (bar 5 ps), and `make release GRADE=fast`
+  stopped there ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)). The
+  check's timer had lost the registers behind the clock gates in shift. Views
+  rebuilt from the release layouts now pass in both grades, within 1.7 ps
+  ([runs/15_handoff_sdc.rst](runs/15_handoff_sdc.rst)), but no release run
+  has been repeated.
 - In the 1.50 GHz grade the insertion delay of clk_scan0 in shift at SS is
   379.6 ps, 0.4 ps inside the 380 ps that we hold every group clock to
   (371.9 ps in the 1.40 GHz grade).
@@ -135,11 +138,11 @@ Open (these are weaknesses we list; only the first two are failing checks):
   estimate, and the GDS holds them as empty cells for the chip's merge.
 - The kit has one set of extraction rules, so the hand-off SPEF files of
   the minimum and maximum RC corner are equal.
-- The hand-off shift-mode model is more pessimistic than the flat netlist on
-  scan_out hold, for a cause not found, and the hand-off check's flat shift
-  timing leaves the registers behind clock gates without a clock (the plain
-  timer passes no edge through a gate whose test enable is held at 1).
-  Sign-off times them.
+- The hand-off models are up to 15.8 ps more pessimistic than the flat
+  netlist (cfg_addr setup). The plain timer passes no rising edge through a
+  clock gate whose test enable is held at 1, so the hand-off check cuts each
+  gate's test enable from scan_en and holds it at 0, and times the registers
+  behind the gates as sign-off does.
 - Sign-off's utilisation_pct reads 182.7 because it counts only the rows
   outside the macro area. No limit judges it.
 
