@@ -81,8 +81,8 @@ After the fix the group-0 mux input sees 77.3 ps (1.50 GHz) and 68.7 ps
 Results
 -------
 
-Both grades were rebuilt from the clock tree stage in the working checkout at
-commit 983429d, through routing, GDS and the flow's reports, and the own
+Both grades were rebuilt from the clock tree stage in a scratch checkout at
+commit 983429d with this change, through routing, GDS and the flow's reports, and the own
 clock check ran on each extracted layout. ``clk_scan0`` in shift, earliest to
 latest sink in ps:
 
@@ -133,12 +133,35 @@ The scan check (125 items), the cell check (4 items) and the shift simulation
 through all 16 chains passed in both grades. The router left no violations
 and global routing no overflow.
 
+Sign-off
+--------
+
+The working checkout at commit 3d124dc built byte for byte the same layouts
+(final DEF md5 2bd8a632 for 1.40 GHz and 28280725 for 1.50 GHz), and
+``signoff run --record`` then gave SIGNOFF PASS in both grades, 30 checks
+passed with the two deliberate faults caught (runs 13 and 14 of the runs
+table, recorded in runs/signoff.csv at commit 4d7ad37):
+
+======================  ==================  ==================
+figure, sign-off        1.50 GHz            1.40 GHz
+======================  ==================  ==================
+setup, SS               +24.7 / +15.8       +37.9 / +27.4
+hold, FF                +8.2 / +3.9         +3.4 / +6.1
+cell area (um2)         9,772.6 / 9,822.8   9,770.0 / 9,712.4
+power (mW)              176.9 / 176.8       164.4 / 164.2
+======================  ==================  ==================
+
+Before is release 1.1. Both grades still meet every target, but the
+1.50 GHz grade lost 8.9 ps of setup and 4.3 ps of hold margin through the
+repair's other course, and the 1.40 GHz grade 10.5 ps of setup while it
+gained 2.7 ps of hold.
+
 Not run
 -------
 
-- Sign-off, the closure report, the hand-off views and their check, the
-  shift IR drop check and the other own checks were not run on these layouts.
-- The flow's slacks are its own extracted report, not sign-off figures. The
-  setup margin of the 1.50 GHz grade at sign-off is unknown until it runs.
 - The latest sinks are macro clock pins, so the insertion delays rest on the
   macros' typical-only model and are estimates.
+- Placing the group muxes: flow/cts.tcl takes the top of the logic strip from
+  the wrong row, so the muxes stand at its top edge (y = 89.5 um) rather than
+  near its middle (about 46 um). Mending it would shorten every clock's entry,
+  but it moves every tree, so it was left for a run of its own.
