@@ -161,7 +161,7 @@ Not run
 
 - The latest sinks are macro clock pins, so the insertion delays rest on the
   macros' typical-only model and are estimates.
-- Placing the group muxes: flow/cts.tcl takes the top of the logic strip from
-  the wrong row, so the muxes stand at its top edge (y = 89.5 um) rather than
-  near its middle (about 46 um). Mending it would shorten every clock's entry,
-  but it moves every tree, so it was left for a run of its own.
+- The group muxes stand at y = 89.5 um, at the top of the logic strip, while
+  the clock tree stage means to place them near its middle (about 46 um). We
+  have not found why. Placing them lower would shorten every clock's entry,
+  but it moves every tree, so it is left for a run of its own.
