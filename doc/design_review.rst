@@ -5,9 +5,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, and the
 budgets. A second review of the plan added R21 to R24. Each finding below gives
 the failing case, its severity, the fix now in the specification, and the test
-or run that covers it. The result column gives the outcome in the release
-run of commit 42ae73b (runs/08), which ran every covering test and check
-again.
+or run that covers it. The result column gives the outcome in release 1.2,
+commit f33871a (runs/16), which ran every covering test and check again for
+both grades, and a row says so where a test was not run. Where a result
+gives two figures, they are those of the 1.40 GHz and the 1.50 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,8 @@ again.
      - Floorplan check (macro orientation); sign-off clocks check; the own
        clock-tree slew check.
      - pass: floorplan check, every sample macro MX or R180 at its frozen
-       place; sign-off clocks, clock-pin slew 25.5 ps at TT; own tree slew at
-       most 48.6 ps (runs/08)
+       place; sign-off clocks, clock-pin slew 25.4 / 23.7 ps at TT; own tree
+       slew at most 41.8 / 43.2 ps (runs/16)
    * - R2
      - Counted from a central address through two long transport hops, the
        first merged word leaves 19 to 20 cycles after the read address.
@@ -38,7 +39,7 @@ again.
      - Word counter copied into each read slice, lanes east of centre, output
        register bypassing an empty FIFO: 16 cycles.
      - Pass-2 latency script; bench workload run.
-     - pass: 16 cycles, own latency check (runs/08)
+     - pass: 16 cycles in both grades, own latency check (runs/16)
    * - R3
      - The kit's SRAM models OR a write into the old word, failing March C-
        and any second sector.
@@ -48,7 +49,7 @@ again.
      - Bench runs of two sectors back to back and of BIST; BIST on the final
        netlist.
      - pass: bench stalls and bist on the RTL and both netlists; BIST on the
-       final netlist, BIST_FAIL 0 (runs/08)
+       final netlist, BIST_FAIL 0; both grades (runs/16)
    * - R4
      - With a unit's gate closed during a core reset the synchronous reset
        never reaches its valid flags, and false words reach the FIFO.
@@ -57,7 +58,7 @@ again.
        stretch covers the deepest gated pipeline.
      - Gate-level simulation from random and all-ones starts; four-state run.
      - pass: every bench run on both netlists from three random starts and
-       all ones; four-state run (runs/08)
+       all ones; four-state run; both grades (runs/16)
    * - R5
      - The ports keep handshaking for two edges after their reset asserts, and
        a write can be acknowledged and then lost.
@@ -66,7 +67,7 @@ again.
        ``cfg_ack`` and the command request low.
      - Bench reset runs in every cycle of a transfer, with an access in the
        first cycle after each reset.
-     - pass: bench resets and handshake (runs/08)
+     - pass: bench resets and handshake, both grades (runs/16)
    * - R6
      - A core reset in mid-pass or mid-BIST leaves results that read as a
        finished run or a BIST pass.
@@ -75,7 +76,7 @@ again.
        ignored until seen low after each command.
      - Bench runs with a core reset mid-pass and mid-BIST, then STATUS and a
        fresh command.
-     - pass: bench resets and bist (runs/08)
+     - pass: bench resets and bist, both grades (runs/16)
    * - R7
      - After a core reset in mid-capture the front end goes on without a sync
        mark and its words land from address 0.
@@ -83,7 +84,7 @@ again.
      - A started bit per read, set by ``smp_start``, cleared by reset; words
        of an unstarted read are dropped and flagged.
      - Bench run with a core reset in mid-capture.
-     - pass: bench resets (runs/08)
+     - pass: bench resets, both grades (runs/16)
    * - R8
      - In shift the register port's flops and group-0 core flops share
        ``clk_scan0`` on two trees and one chain; hold is hidden by the
@@ -92,8 +93,8 @@ again.
      - Register-port flops head one group-0 chain with a lockup latch; the
        flow repairs hold with ``scan_en`` and ``scan_mode`` free.
      - Sign-off hold in shift mode at the fast corner; shift simulation.
-     - pass: shift hold +6.6 ps at FF; shift simulation of all 16 chains
-       (runs/08)
+     - pass: shift hold +6.1 / +3.9 ps at FF; shift simulation of all 16
+       chains in both grades (runs/16)
    * - R9
      - A checkerboard of bumps leaves each rail one bump per 5,000 um2 and a
        predicted drop of 2.5 to 2.9% against 2.4%.
@@ -102,7 +103,7 @@ again.
        M8 and M9 straps are sized for one bump of each rail at every other
        site, each feeding the straps under a 16 um pad.
      - Sign-off static drop in func; the project's shift-mode drop script.
-     - pass: 1.54% in func, 0.23% in shift (runs/08)
+     - pass: 1.60% / 1.71% in func, 0.25% / 0.22% in shift (runs/16)
    * - R10
      - Fifteen macros with 10 um channels need 385 um, wider than the 62%
        outline at 8,400 um2 of cells.
@@ -110,7 +111,8 @@ again.
      - 8 um channels, flops counted at their scan size, floorplan derived
        again at any READS below 5.
      - Floorplan check in CI.
-     - pass: floorplan check, 385.992 x 257.310 um at 62.1% (runs/08)
+     - pass: floorplan check, 385.992 x 257.310 um at 62.1% in both grades
+       (runs/16)
    * - R11
      - ``cells = 160000`` admits a 240,000-cell netlist where 80,000 are
        planned.
@@ -118,8 +120,8 @@ again.
      - None: the locked figure is a ceiling. The cell count is tracked at
        every synthesis against the planned 80,000.
      - Cell counts in the run records and the README.
-     - recorded: 58,371 synthesized, 64,179 placed; sign-off size check
-       passes (runs/08)
+     - recorded: 58,371 / 58,240 synthesized, 64,057 / 64,524 placed;
+       sign-off size check passes (runs/16)
    * - R12
      - A gate closing at the last word strands the last segment's divider
        and write, or freezes pass-2 words and the FIFO.
@@ -128,7 +130,7 @@ again.
        credits and FIFO are never gated.
      - Bench run ending with ``mrg_ready`` low, then released; two sectors
        back to back.
-     - pass: bench stalls (runs/08)
+     - pass: bench stalls, both grades (runs/16)
    * - R13
      - A core reset shorter than the register port's synchronizer during the
        START handshake runs the command twice, or never.
@@ -138,8 +140,8 @@ again.
        reset is stretched to 32 cycles.
      - Bench run with a core reset in each cycle of the handshake, at the
        minimum length and shorter.
-     - pass: bench handshake, 48 offsets, and a request held across a reset
-       (runs/08)
+     - pass: bench handshake, 48 offsets, and a request held across a reset,
+       both grades (runs/16)
    * - R14
      - START during BIST or a run, capture during a pass, or N out of range
        meet a pass on one single-port macro or index missing macros.
@@ -147,19 +149,20 @@ again.
      - Refusals while busy and for N outside 1 to READS, reported in STATUS;
        ``smp_ready`` low during a run and BIST.
      - Bench collision runs, N = 0 and N = READS + 1.
-     - pass: bench collisions (runs/08)
+     - pass: bench collisions, both grades (runs/16)
    * - R15
      - Live word counts read across the crossing can read as 0 or 8,191.
      - medium
      - The register port reads only the copy taken at START.
      - Bench run reading counts during capture and after START.
-     - pass: bench registers (runs/08)
+     - pass: bench registers in both grades, and on the RTL at ten pairs of
+       core period and register port clock offset (runs/16)
    * - R16
      - BIST leaves zero words with good parity, which a later START merges.
      - medium
      - BIST clears every count and started bit.
      - Bench run of START after BIST: all erasures.
-     - pass: bench bist, case empty (runs/08)
+     - pass: bench bist, case empty, both grades (runs/16)
    * - R17
      - Back-pressure shifts the parameter prefetch against the words.
      - medium
@@ -167,7 +170,7 @@ again.
        word; every macro read registered in the cycle after the macro.
      - Bench run with ``mrg_ready`` falling 20 to 3 words before a segment
        boundary.
-     - pass: bench stalls (runs/08)
+     - pass: bench stalls, both grades (runs/16)
    * - R18
      - Short, flat and empty segments divide by a fixed count or by zero; the
        median of two reads is undefined; a zero weight sum reaches the
@@ -176,13 +179,15 @@ again.
      - Sums normalized by valid words; empty or flat segments masked with
        weight 0; zero weight sum gives an erasure; median of two defined.
      - Model cases and bench runs ``short``, ``flat``, ``n2``.
-     - pass: bench short, flat, n2 (runs/08)
+     - pass: bench stalls (case short), flat and n2, both grades (runs/16);
+       the model cases were not run in release 1.2
    * - R19
      - Leaving shift mode runs the core from scan data.
      - medium
      - ``scan_mode`` holds both reset synchronizers in reset.
      - Bench run returning from shift mode; four-state run.
-     - pass: bench shift on the RTL and on both netlists (runs/08)
+     - pass: bench shift on the RTL and on both netlists, both grades
+       (runs/16)
    * - R20
      - Ports without delays in one mode, and scan clocks timed apart, leave
        paths unconstrained.
@@ -190,8 +195,8 @@ again.
      - Every port has a delay or an exception in both modes; the four scan
        clocks are timed together; resets have a maximum delay.
      - ``signoff run --early`` in CI; full timing in both modes.
-     - pass: early sign-off; constrained, sdc and slack in both modes
-       (runs/08)
+     - pass: early sign-off; constrained, sdc and slack in both modes; both
+       grades (runs/16)
    * - R21
      - START with N = 0 is refused but done never rises, so software hangs;
        after a register port reset a refused BIST takes the old run's done
@@ -201,7 +206,7 @@ again.
        set from it at once and the command is never outstanding.
      - Bench collision runs: N = 0, and BIST after a register port reset
        during a run.
-     - pass: bench collisions and resets (runs/08)
+     - pass: bench collisions and resets, both grades (runs/16)
    * - R22
      - The asynchronously asserted reset level forces ``mrg_valid``,
        ``smp_ready`` and ``cfg_ack`` low inside the partner's setup window.
@@ -210,7 +215,7 @@ again.
        registered level, so they change only on their own clock.
      - Bench reset runs; sign-off timing of the port paths.
      - pass: bench resets on the RTL and both netlists; port timing in both
-       modes (runs/08)
+       modes; both grades (runs/16)
    * - R23
      - Leaving shift mode gives only two cycles of reset, and a scanned
        ``mrg_valid`` can reach the port at edge 3.
@@ -219,8 +224,8 @@ again.
        4 register-port cycles of reset on leaving shift, ports low
        throughout.
      - Bench run returning from shift mode.
-     - pass: bench shift on the final netlist (runs/08); it first failed
-       before the fix (runs/05)
+     - pass: bench shift on the final netlist, both grades (runs/16); it
+       first failed before the fix (runs/05)
    * - R24
      - Two offset 50 um bump arrays put VDD and VSS bumps 35 um apart, which
        a 50 um pitch does not allow.
@@ -228,4 +233,4 @@ again.
      - One 50 um array, VDD and VSS alternating, in the grid design and in
        the drop analysis of both modes.
      - Sign-off static drop; the project's shift-mode drop script.
-     - pass: 1.54% in func, 0.23% in shift (runs/08)
+     - pass: 1.60% / 1.71% in func, 0.25% / 0.22% in shift (runs/16)

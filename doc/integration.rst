@@ -11,11 +11,10 @@ SRAM macros, a single 0.7 V supply fed from bumps on M9, a core clock of
 staggered shift clocks. What it does at its ports and registers is given in
 the interface description.
 
-The figures below come from the release run of release 1.1, commit 0249ada
-(runs/12), in a clean clone: ``make release`` for the 1.40 GHz grade and
-then ``make release GRADE=fast`` for the 1.50 GHz grade. They are the
-1.40 GHz grade's unless they name the grade, and `Speed grades`_ sets the
-two side by side.
+The figures below come from release 1.2, commit f33871a (runs/16), which
+ran ``make release`` for the 1.40 GHz grade and ``make release GRADE=fast``
+for the 1.50 GHz grade in one clean clone. They are the 1.40 GHz grade's
+unless they name the grade, and `Speed grades`_ sets the two side by side.
 
 Each table names its source, which is the sign-off command's run in the
 release run, the project's own checks on the same layout
@@ -34,12 +33,12 @@ so its clock trees, port timing, power and drop are its own too.
 
 The abstract is common to both. Each grade places its 209 signal pins from
 ``views/mre.pins``, so the chip can reserve one place and one set of wires
-for either grade. In the release run ``make check-handoff GRADE=fast`` found
-the 1.50 GHz grade's LEF equal to the 1.40 GHz grade's in outline, pins,
-obstructions and supply pins. The chip must build the clock for the grade
-that it places, since the insertion delay and the mean arrival at the
-block's registers (see `Clocks`_) differ between the grades and the port
-budgets count from that mean arrival.
+for either grade. In the release run ``make check-lef-compare``, a release
+step of the 1.50 GHz grade, found its LEF equal to the 1.40 GHz grade's in
+outline, pins, obstructions and supply pins. The chip must build the clock
+for the grade that it places, since the insertion delay and the mean
+arrival at the block's registers (see `Clocks`_) differ between the grades
+and the port budgets count from that mean arrival.
 
 The grades side by side: insertion delay from the grade's own clock check
 (earliest to latest sink), power and functional drop from its sign-off run,
@@ -56,35 +55,38 @@ and shift drop from its own shift drop check.
      - 714 ps
      - 666 ps
    * - ``clk_core`` insertion, SS (ps)
-     - 289.3 to 321.2
-     - 296.2 to 325.3
+     - 288.8 to 319.9
+     - 295.9 to 325.5
    * - ``clk_core`` insertion, TT (ps)
-     - 217.6 to 241.5
-     - 222.7 to 243.6
+     - 217.2 to 240.4
+     - 222.5 to 243.4
    * - ``clk_core`` insertion, FF (ps)
-     - 176.7 to 196.1
-     - 181.4 to 198.4
+     - 176.1 to 195.3
+     - 181.3 to 198.0
    * - ``clk_cfg`` insertion, SS (ps)
-     - 234.9 to 246.7
-     - 230.7 to 242.8
+     - 234.3 to 246.0
+     - 234.1 to 246.3
    * - ``clk_cfg`` insertion, TT (ps)
-     - 180.0 to 188.8
-     - 174.8 to 185.4
+     - 179.5 to 188.3
+     - 177.5 to 188.3
    * - ``clk_cfg`` insertion, FF (ps)
-     - 148.7 to 156.1
-     - 143.4 to 153.4
+     - 148.3 to 155.7
+     - 145.7 to 155.9
+   * - ``clk_scan0`` insertion in shift, SS (ps)
+     - 305.3 to 335.0
+     - 313.8 to 343.3
    * - power at the workload
-     - 164.4 mW
-     - 176.9 mW
+     - 164.2 mW
+     - 176.8 mW
    * - macros' share
      - 127.6 mW (78%)
      - 136.7 mW (77%)
    * - functional drop, worst rail
-     - VSS 10.8 mV (1.54%)
-     - VDD 11.9 mV (1.70%)
+     - VDD 11.2 mV (1.60%)
+     - VDD 12.0 mV (1.71%)
    * - shift drop, worst rail
-     - VSS 1.90 mV (0.27%)
-     - VDD 1.52 mV (0.22%)
+     - VDD 1.74 mV (0.25%)
+     - VDD 1.54 mV (0.22%)
 
 Port budget use at SS, from each grade's closure report (in ps, worst bit of
 each group, as in `Port budgets`_). The budgets are the same in both grades,
@@ -94,14 +96,14 @@ so at 666 ps the block keeps less setup slack on the ``clk_core`` ports.
 ports                    budget  uses,         uses,      slack,        slack,
                                  1.40 GHz      1.50 GHz   1.40 GHz      1.50 GHz
 =======================  ======  ============  =========  ============  =========
-sample inputs               250         287.8      296.6         176.2      119.4
-``smp_ready``               250         312.0      317.0         152.0       99.0
-``mrg_ready``               285         372.9      357.1          56.1       23.9
-merged outputs              285         304.3      276.6         124.7      104.4
-register port inputs      2,500         541.7      582.2       1,958.3    1,917.8
-register port outputs     2,500         311.2      310.5       2,188.8    2,189.5
-``scan_in`` (shift)       4,000         260.6      270.2       3,739.4    3,729.8
-``scan_out`` (shift)      4,000         354.6      344.4       3,645.4    3,655.6
+sample inputs               250         291.9      298.9         172.1      117.1
+``smp_ready``               250         302.8      310.7         161.2      105.3
+``mrg_ready``               285         366.6      360.2          62.4       20.8
+merged outputs              285         286.0      288.4         143.0       92.6
+register port inputs      2,500         525.6      571.9       1,974.4    1,928.1
+register port outputs     2,500         313.3      308.9       2,186.7    2,191.1
+``scan_in`` (shift)       4,000         251.0      248.3       3,749.0    3,751.7
+``scan_out`` (shift)      4,000         358.0      348.6       3,642.0    3,651.4
 =======================  ======  ============  =========  ============  =========
 
 Cycle counts, latencies and reset lengths are the same in both grades. Times
@@ -114,23 +116,20 @@ at 666 ps. Its scan chain description, ``mre_fast.scan_chains.txt``, has the
 same chains and lengths as the 1.40 GHz grade's, with its own order of
 flops.
 
-In the release run the hand-off check found the port delays of
-``mre_shift_SS.sdc`` of the 1.50 GHz grade 5.4 to 7.6 ps from the committed
-constraints, against a bar of 5 ps (runs/12). The check's own timer had left
-the registers behind the clock gates without a rising clock in shift, so it
-took another reference register than sign-off does. With that mended, views
-rebuilt from the same layouts pass in both grades, within 1.7 ps (runs/15).
+Both grades are signed off, and ``tb/pending`` lists nothing for either.
+In the release run ``make signoff`` gave SIGNOFF PASS with 31 checks passed
+in each grade, and so did the release bars (``--release``), which allow
+nothing open. The testbench judges every result read by the time of its
+request, against the copy that the register port takes at the end of a run,
+and passes at both periods (runs/13). ``make bench-phases`` also ran every
+bench run on the RTL at ten pairs of core period and ``clk_cfg`` offset,
+120 runs in all, and every run passed.
 
-The 1.50 GHz grade is not signed off. Its sign-off is open on one bench run,
-test=registers, which ``tb/pending`` lists. At 666 ps the run fails on a
-read of CAPTURE that the testbench makes after the run has ended (runs/10),
-and the gate-level runs of the same test, coverage and mutants are open with
-it. Every timing, layout, drop and deck check of the grade passed. In its
-release run ``make signoff`` gave SIGNOFF OPEN, and the release bars
-(``--release``), which allow nothing open, gave SIGNOFF FAIL on the same
-four checks. The release run had stopped at the hand-off check, and the
-release bars ran by hand on the same build. The 1.40 GHz grade's release run gave
-SIGNOFF PASS from ``make signoff`` and SIGNOFF PASS from the release bars.
+The hand-off check passed all its checks in both grades. The shift SDC at SS
+of the 1.50 GHz grade, which release 1.1 left open, now lies within 1.8 ps
+of the committed constraints, since the check times the registers behind
+the clock gates in shift and the SDC takes sign-off's reference register
+(runs/15). See `Hand-off files`_ for the figures of both grades.
 
 Outline and layers
 ------------------
@@ -183,7 +182,7 @@ M2 to M7   signal routing, clock tree on M5 to M7, pins on M4      none
 M8, M9     supply straps only, bump pads on M9                     bumps only
 =========  ======================================================  ====================
 
-The sign-off run found 504 mm of signal wire, all of it on M2 to M7, and
+The sign-off run found 496 mm of signal wire, all of it on M2 to M7, and
 none on M1, M8 or M9.
 
 Pins
@@ -192,9 +191,9 @@ Pins
 The pins stand where release 1.0 (commit 42ae73b) placed them, and every
 later build and speed grade places them from the committed file
 ``views/mre.pins``, which ``flow/write_pin_places.tcl`` wrote from that
-release's routed DEF (``make pin-places``). ``make check-handoff GRADE=fast``
-holds the abstracts of the two speed grades equal in outline, pins, obstructions and
-supply pins.
+release's routed DEF (``make pin-places``). ``make check-lef-compare`` holds
+the abstracts of the two speed grades equal in outline, pins, obstructions
+and supply pins.
 
 The 209 signal pins all touch the die edge. Each is a 0.024 x 0.084 um
 shape, 0.084 um deep from the edge, on M4 on the west and east edges and on
@@ -287,49 +286,51 @@ pins, on the extracted layout and without OCV derates. The corners are SS
    * - clk_core
      - 714 ps
      - func
-     - 289.3 to 321.2
-     - 217.6 to 241.5
-     - 176.7 to 196.1
+     - 288.8 to 319.9
+     - 217.2 to 240.4
+     - 176.1 to 195.3
    * - clk_cfg
      - 5 ns
      - func
-     - 234.9 to 246.7
-     - 180.0 to 188.8
-     - 148.7 to 156.1
+     - 234.3 to 246.0
+     - 179.5 to 188.3
+     - 148.3 to 155.7
    * - clk_scan0
      - 8 ns
      - shift
-     - 340.3 to 371.9
-     - 259.4 to 281.0
-     - 210.4 to 229.2
+     - 305.3 to 335.0
+     - 231.7 to 253.4
+     - 188.4 to 207.5
    * - clk_scan1
      - 8 ns
      - shift
-     - 288.1 to 301.2
-     - 215.5 to 226.0
-     - 174.2 to 183.6
+     - 288.5 to 301.4
+     - 215.8 to 226.1
+     - 174.5 to 184.1
    * - clk_scan2
      - 8 ns
      - shift
-     - 298.3 to 314.8
-     - 224.8 to 238.3
-     - 183.2 to 195.6
+     - 298.7 to 316.1
+     - 225.3 to 239.2
+     - 183.4 to 196.5
    * - clk_scan3
      - 8 ns
      - shift
-     - 285.6 to 303.6
-     - 216.0 to 229.5
-     - 176.5 to 188.4
+     - 284.5 to 302.1
+     - 215.1 to 228.2
+     - 175.9 to 187.3
 
-For ``clk_core``, ``clk_scan0`` and ``clk_scan1`` the latest sink is a
-sample macro's clock pin at every corner, and those figures rest on the
+For ``clk_core`` and ``clk_scan0`` the latest sink is a sample macro's
+clock pin at every corner. For ``clk_scan1`` it is a sample macro at SS and
+TT and the parameter macro of read 2 at FF. Those figures rest on the
 macros' typical-only model (see `Estimates`_). For ``clk_cfg``,
-``clk_scan2`` and ``clk_scan3`` it is a register. The slowest register clock
-pin sees 23.4 ps of slew at TT in the own check and 24.8 ps in the sign-off
-run. Over every pin of every tree (buffers, clock gates, muxes and sinks)
-the slowest slew is 39.8 ps at SS, 35.2 ps at TT and 34.4 ps at FF, at the
-input of a leaf buffer of the ``clk_core`` tree, against the 50 ps that the
-tree is built to.
+``clk_scan2`` and ``clk_scan3`` the latest sink is a register. The slowest
+register clock pin sees 23.5 ps of slew at TT in the own check and 25.4 ps
+in the sign-off run. Over every pin of every tree (buffers, clock gates,
+muxes and sinks) the slowest slew is 41.8 ps at SS, 37.6 ps at TT and
+36.3 ps at FF, at the end of the ``clk_scan0`` trunk beside the group muxes
+(the input of ``clkbuf_2_0__f_clk_scan0``), against the 50 ps that the tree
+is built to.
 
 Mean clock arrival at the block's registers, in ps, from the sign-off run.
 Macros and clock gates are left out of the mean.
@@ -337,12 +338,12 @@ Macros and clock gates are left out of the mean.
 =========  =====  =====  =====
 clock      SS     TT     FF
 =========  =====  =====  =====
-clk_core   300.2  227.5  186.6
-clk_cfg    245.1  189.2  157.5
-clk_scan0  352.3  269.1  221.9
-clk_scan1  292.8  221.9  182.4
-clk_scan2  307.8  234.2  193.2
-clk_scan3  297.1  226.6  187.3
+clk_core   299.7  227.1  186.4
+clk_cfg    245.0  189.3  157.7
+clk_scan0  315.4  241.5  199.9
+clk_scan1  293.7  222.7  183.2
+clk_scan2  308.7  235.1  194.0
+clk_scan3  296.1  225.9  186.7
 =========  =====  =====  =====
 
 The port budgets below count from this mean arrival. The chip should clock
@@ -350,7 +351,7 @@ the front end and the detector so that their registers see the ``clk_core``
 edge at the block's mean arrival of the same corner. An offset between the
 two moves each port budget by the same amount, taking setup margin on one
 side and hold margin on the other. The registers on port paths sit within
-8.6 ps of the mean for ``clk_core`` (140 registers) and within 2.5 ps for
+8.2 ps of the mean for ``clk_core`` (140 registers) and within 2.4 ps for
 ``clk_cfg`` (68 registers) at all three corners.
 
 Port budgets
@@ -385,81 +386,81 @@ report of the release run (in ps, worst bit of each group).
      - clk_core
      - 250
      - 35.0%
-     - 287.8
-     - 210.1
-     - 169.3
-     - 176.2
-     - 33.5
+     - 291.9
+     - 212.9
+     - 170.1
+     - 172.1
+     - 33.2
    * - smp_ready
      - out
      - clk_core
      - 250
      - 35.0%
-     - 312.0
-     - 229.4
-     - 181.3
-     - 152.0
-     - 68.8
+     - 302.8
+     - 223.8
+     - 178.5
+     - 161.2
+     - 65.3
    * - mrg_ready
      - in
      - clk_core
      - 285
      - 39.9%
-     - 372.9
-     - 268.7
-     - 213.5
-     - 56.1
-     - 25.4
+     - 366.6
+     - 265.4
+     - 210.0
+     - 62.4
+     - 19.3
    * - mrg_valid, mrg_data
      - out
      - clk_core
      - 285
      - 39.9%
-     - 304.3
-     - 224.3
-     - 178.4
-     - 124.7
-     - 41.3
+     - 286.0
+     - 212.2
+     - 170.9
+     - 143.0
+     - 42.2
    * - cfg_req, cfg_we, cfg_addr, cfg_wdata
      - in
      - clk_cfg
      - 2,500
      - 50.0%
-     - 541.7
-     - 389.7
-     - 307.4
-     - 1,958.3
-     - 18.7
+     - 525.6
+     - 387.1
+     - 312.4
+     - 1,974.4
+     - 25.0
    * - cfg_ack, cfg_rdata
      - out
      - clk_cfg
      - 2,500
      - 50.0%
-     - 311.2
-     - 225.1
-     - 175.6
-     - 2,188.8
-     - 53.7
+     - 313.3
+     - 227.0
+     - 177.5
+     - 2,186.7
+     - 53.9
    * - scan_in (shift)
      - in
      - clk_scan[g]
      - 4,000
      - 50.0%
-     - 260.6
-     - 187.8
-     - 148.3
-     - 3,739.4
-     - 14.7
+     - 251.0
+     - 182.1
+     - 145.0
+     - 3,749.0
+     - 15.9
    * - scan_out (shift)
      - out
      - clk_scan[g]
      - 4,000
      - 50.0%
-     - 354.6
-     - 258.4
-     - 209.9
-     - 3,645.4
-     - 49.1
+     - 358.0
+     - 250.7
+     - 203.4
+     - 3,642.0
+     - 49.6
 
 Chains ``4g`` to ``4g+3`` have their ends on ``clk_scan[g]``. Outside their
 mode the ports keep a bound but carry no data. In functional mode
@@ -640,12 +641,12 @@ full-rate power.
 ===============  ========  ===============  ===============  ==============
 mode             total     macros           cells            source
 ===============  ========  ===============  ===============  ==============
-func, workload   164.4 mW  127.6 mW         36.8 mW          sign-off run
-shift            16.3 mW   4.90 mW          11.4 mW          own check
+func, workload   164.2 mW  127.6 mW         36.6 mW          sign-off run
+shift            16.2 mW   4.90 mW          11.3 mW          own check
 ===============  ========  ===============  ===============  ==============
 
-Of the functional cell power, 15.9 mW is sequential, 12.4 mW combinational
-and 8.6 mW in the clock tree.
+Of the functional cell power, 15.8 mW is sequential, 12.3 mW combinational
+and 8.5 mW in the clock tree.
 
 Bumps
 ~~~~~
@@ -680,19 +681,19 @@ board) adds to the block's and must fit in what the block leaves.
      - left for the chip
      - source
    * - func, workload
-     - VSS 10.8 mV (1.54%), VDD 10.7 mV (1.52%)
-     - 64%
-     - 0.86% (6.0 mV)
+     - VDD 11.2 mV (1.60%), VSS 10.8 mV (1.54%)
+     - 66%
+     - 0.81% (5.6 mV)
      - sign-off run
    * - shift
-     - VSS 1.90 mV (0.27%), VDD 1.64 mV (0.23%)
-     - 11%
-     - 2.13% (14.9 mV)
+     - VDD 1.74 mV (0.25%), VSS 1.68 mV (0.24%)
+     - 10%
+     - 2.15% (15.1 mV)
      - own check
 
-The worst functional drop on VSS lies at the parameter macro of read 2, at
-(189.555, 21.888), and on VDD at a clock buffer in the logic strip, at
-(267.354, 19.71).
+The worst functional drop on VDD lies at a clock buffer in the logic strip,
+at (267.354, 19.71), and on VSS at the parameter macro of read 2, at
+(189.555, 21.888).
 
 Hand-off files
 --------------
@@ -751,21 +752,25 @@ GDS merge must fill them, and its LVS must treat them as black boxes. The
 timing models leave out the input driver, since the chip's drivers take its
 place. The kit has one set of extraction rules, so ``mre_max.spef`` and
 ``mre_min.spef`` are equal. The sign-off run saw the same wire capacitance,
-67.30 pF, at all three corners. Each stand-alone SDC holds only at its
+65.62 pF, at all three corners. Each stand-alone SDC holds only at its
 corner, because the port delays include that corner's clock arrival at the
 reference register of the committed constraints: late for every maximum
 delay and early for every minimum delay, as the timer takes that reference
 pin. Each file names its reference registers and their arrivals in its
-header. Timed on the flat netlist, their port slacks lie within 1.7 ps of the
-committed constraints' at SS and FF in both grades (``make check-handoff``).
-The Liberty models' port slacks lie within 1.7 ps on the optimistic side of
-the flat netlist's at SS, and up to 15.8 ps on the pessimistic side
-(``cfg_addr`` setup) in both modes. The model writer drops the exceptions that name
-``-through`` or ``-to`` pins (the maximum delays between the two functional
-clocks and the false path into the lockup latch). Those exceptions cover
-paths inside the block, which the model does not hold.
+header. Timed on the flat netlist, their port slacks lie within 1.6 ps of the
+committed constraints' at SS and FF in both modes (1.8 ps in the 1.50 GHz
+grade, ``make check-handoff``). The Liberty models' port slacks lie within
+1.3 ps on the optimistic side of the flat netlist's at SS, and up to 13.4 ps
+on the pessimistic side (``cfg_addr`` setup), in both modes. In the
+1.50 GHz grade these are 1.9 ps and 12.6 ps (``cfg_req`` setup). The model
+writer drops the exceptions that name ``-through`` or ``-to`` pins (the
+maximum delays between the two functional clocks and the false path into the
+lockup latch). Those exceptions cover paths inside the block, which the
+model does not hold.
 
-In the release run the check passed all 68 of its checks in 14 sessions.
+In the release run the check passed all 78 of its checks in 14 sessions in
+each grade, and ``make check-lef-compare`` passed all 10 of its checks on
+the two grades' abstracts.
 
 Estimates
 ---------
@@ -776,7 +781,7 @@ corners. The figures that rest on it are estimates:
 - The macro read and write paths.
 - The arrival at the macro clock pins, which is the latest sink in half the
   entries of the insertion table.
-- The macros' power, 127.6 of the 164.4 mW at the workload (78%). It is
+- The macros' power, 127.6 of the 164.2 mW at the workload (78%). It is
   their Liberty power at the workload's activity plus a fixed 3 mW per
   sample macro and 0.8 mW per parameter macro (3.22 and 0.86 mW in the
   1.50 GHz grade).
@@ -792,23 +797,21 @@ Known weaknesses
 No check fails on the layout of either grade. These are the weaknesses that
 we know of.
 
-- The 1.50 GHz grade is not signed off, since one bench run fails at 666 ps
-  on a read that the testbench makes after the run has ended (see
-  `Speed grades`_).
 - Seven faults seeded into the RTL survive the testbench. None of them shows
   at the ports in a simulation without delays.
 - The equivalence proof of the routed netlist does not check glitches on
   clocks and resets, because the rule that checks them had to be switched off
   for a design with six clocks. Two faults seeded far from the ports ended
   undecided instead of failing with a trace.
-- In shift the insertion delay of ``clk_scan0`` is 371.9 ps at SS, 8.1 ps
-  under the 380 ps that we hold each group clock to. In the 1.50 GHz grade
-  it is 379.6 ps, 0.4 ps under.
-- The block has 64,085 placed cells with taps and fill (58,371
-  synthesized), below the planned 80,000, although the number of rereads
-  held is at the top of its range.
-- The hand-off check times shift mode in the plain timer, which passes no
-  clock edge through a clock gate whose test enable is held at 1. Registers
-  behind the gates are then unclocked there, although the sign-off times
-  them, so the shift comparison covers the ports whose registers are not
-  gated.
+- The block has 64,057 placed cells (58,371 synthesized), and 64,524
+  (58,240) in the 1.50 GHz grade, below the planned 80,000, although the
+  number of rereads held is at the top of its range.
+- The group clock muxes stand at y = 89.5 um, at the top of the logic
+  strip, while the clock tree stage means to place them near its middle
+  (about 46 um). We have not found why. Placing them lower would shorten
+  the entry of every clock, but it moves every tree (runs/14).
+- A result register copied one ``clk_cfg`` cycle late cannot be seen at the
+  port, because accesses are at least two cycles apart and no read can
+  prove that the copy has already happened. Longer lags, up to 8 cycles on
+  CAPTURE and 12 on CYCLES, also passed test=registers, since the testbench
+  does not predict the copy edge (runs/13).
