@@ -23,10 +23,12 @@ run    grade  commit    stage reached        WNS (ps)    TNS (ps)  hold      ove
 11     1.40   0249ada   make release         +37.9       0         +3.4      0         0      9,770      12_release_1_1
 12     1.50   0249ada   make release,        +24.7       0         +8.2      0         0      9,773      11_fast_closure, 12_release_1_1
                         stopped at hand-off
-13     1.40   after     GDS, own checks      +24.5       0         +5.5      0         0      9,712      13_scan_clock_entry
-              983429d
-14     1.50   after     GDS, own checks      +11.7       0         +6.3      0         0      9,823      13_scan_clock_entry
-              983429d
+13     1.40   3d124dc   GDS, sign-off        +27.4       0         +6.1      0         0      9,712      14_scan_clock_entry
+14     1.50   3d124dc   GDS, sign-off        +15.8       0         +3.9      0         0      9,823      14_scan_clock_entry
+15     1.40   f33871a   make release         +27.4       0         +6.1      0         0      9,712      13_end_of_run, 15_handoff_sdc,
+                                                                                                       16_release_1_2
+16     1.50   f33871a   make release         +15.8       0         +3.9      0         0      9,823      13_end_of_run, 15_handoff_sdc,
+                                                                                                       16_release_1_2
 =====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
 
 The grade is the core clock in GHz: 1.40 (714 ps) or 1.50 (666 ps).
@@ -46,9 +48,12 @@ byte. Run 12 stopped at its hand-off check, and its remaining steps were run
 by hand on the same build.
 
 Runs 13 and 14 rebuilt both grades from the clock tree stage with the
-group-0 scan clock entry of runs/13, in the working checkout at commit
-983429d. Their slacks are the flow's own extracted report, since sign-off
-was not run on them.
+group-0 scan clock entry, in the working checkout at commit 3d124dc, and
+were the sign-off runs that recorded runs/signoff.csv at commit 4d7ad37.
+Runs 15 and 16 are release 1.2, one clean clone for both grades side by
+side, and built the layouts of runs 13 and 14 byte for byte. The testbench
+runs of runs/13 ran on the RTL, and the hand-off views of runs/15 were first
+built from the layouts of runs 11 and 12.
 
 The placed layout of run 5 is ``placed.png`` (flow/image.tcl on the placed
 DEF at 0.25 um a pixel, halved), and the routed one is the README's picture.
