@@ -23,8 +23,8 @@ findings with the tests that cover them are in
 ## Targets
 
 Every figure below comes from `make release` and `make release GRADE=fast`
-in one clean clone of commit 0249ada (release 1.1,
-[runs/12_release_1_1.rst](runs/12_release_1_1.rst)), the first for the
+in one clean clone of commit f33871a (release 1.2,
+[runs/16_release_1_2.rst](runs/16_release_1_2.rst)), the first for the
 1.40 GHz grade and the second for the 1.50 GHz grade. "sign-off" is the
 sign-off command's run of that grade in it; "own" is the project's own check
 of the same layout (`make own-checks`). Figures marked (est.) rest on the SRAM
@@ -33,56 +33,66 @@ macros' typical-only timing and power view, which the constraints derate by
 
 | target | limit | 1.40 GHz (714 ps) | 1.50 GHz (666 ps) | from |
 | --- | --- | --- | --- | --- |
-| setup at SS, 5% OCV, 21 ps | >= 0 | +37.9 ps (func), +837.6 ps (shift) | +24.7 ps (func), +840.4 ps (shift) | sign-off |
-| hold at SS and FF, 8 ps | >= 0 | +3.4 ps (func and shift, FF) | +8.2 ps (func and shift, FF) | sign-off |
+| setup at SS, 5% OCV, 21 ps | >= 0 | +27.4 ps (func), +804.7 ps (shift) | +15.8 ps (func), +819.5 ps (shift) | sign-off |
+| hold at SS and FF, 8 ps | >= 0 | +6.1 ps (func and shift, FF) | +8.4 ps (func, FF), +3.9 ps (shift, FF) | sign-off |
 | port budgets (250 ps sample, 285 ps merged, 2.5 ns register port, 4 ns scan) | met | met | met | sign-off |
-| core insertion delay, every corner | <= 380 ps | 321.2 ps (SS func), 371.9 ps (SS shift, clk_scan0), 196.1 ps (FF func); est., the latest sink is a macro clock pin | 325.3 ps (SS func), 379.6 ps (SS shift, clk_scan0), 198.4 ps (FF func); est., the latest sink is a macro clock pin | own |
-| clock skew, every corner | <= 60 ps | 32.0 ps (SS func) | 29.1 ps (SS func), 36.1 ps (SS shift) | own |
-| clock-pin slew at TT | <= 60 ps | 24.8 ps | 23.8 ps | sign-off |
-| clock-tree slew at every tree pin, every corner | <= 50 ps | 39.8 ps | 43.0 ps | own |
-| SLVT share of cells | <= 25% | 9.0% | 9.3% | own |
-| hold buffers, both modes | < 7% of cell area | 2.31% | 2.42% | own |
+| insertion delay of every clock, every corner | <= 380 ps | 319.9 ps (SS func), 335.0 ps (SS shift, clk_scan0), 195.3 ps (FF func); est., the latest sink is a macro clock pin | 325.5 ps (SS func), 343.3 ps (SS shift, clk_scan0), 198.0 ps (FF func); est., the latest sink is a macro clock pin | own |
+| clock skew, every corner | <= 60 ps | 31.1 ps (SS func), 29.7 ps (SS shift) | 29.6 ps (SS func), 29.6 ps (SS shift) | own |
+| clock-pin slew at TT | <= 60 ps | 25.4 ps | 23.7 ps | sign-off |
+| clock-tree slew at every tree pin, every corner | <= 50 ps | 41.8 ps | 43.2 ps | own |
+| SLVT share of cells | <= 25% | 8.4% | 4.9% | own |
+| hold buffers, both modes | < 7% of cell area | 2.27% | 2.55% | own |
 | scan chains | 16, groups within 5% | 16; -0.3, +3.4, -2.5, -0.6% | 16; -0.3, +3.4, -2.5, -0.6% | own |
-| static drop, func workload | <= 2.4% | 1.54% (est.) | 1.70% (est.) | sign-off |
-| static drop, shift | <= 2.4% | 0.27% | 0.22% | own |
+| static drop, func workload | <= 2.4% | 1.59% (est.) | 1.71% (est.) | sign-off |
+| static drop, shift | <= 2.4% | 0.25% | 0.22% | own |
 | merge latency | <= 18 cycles | 16 cycles | 16 cycles | own |
 | sector time | <= 12,799 cycles | 12,346 cycles (8.81 us) | 12,346 cycles (8.22 us) | sign-off (bench) |
 | die area | 100,700 to 100,720 um2 | 100,714 um2 (388.152 x 259.470 um) | 100,714 um2, the same outline | sign-off (goal) |
 | routing layers | signals M1-M7, supply M8-M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | sign-off |
 | DRC, LVS, router | clean | 0 violations | 0 violations | sign-off |
 | cell outputs that drive nothing | none | 0 | 0 | own |
-| testbench, 12 runs | pass | 12 of 12 | 11 of 12 (test=registers, tb/pending) | sign-off |
-| coverage | 90% lines and branches | 99.2% lines, 98.9% branches | not judged (stopped by test=registers) | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | not judged (stopped by test=registers) | sign-off |
-| cells | about 80,000 | 58,371 synthesized, 64,085 placed | 58,240 synthesized, 64,354 placed | sign-off |
-| power at the workload | | 164.4 mW, of which 127.6 mW macros (est.) | 176.9 mW, of which 136.7 mW macros (est.) | sign-off |
+| testbench, 12 runs | pass | 12 of 12 | 12 of 12 | sign-off |
+| testbench at ten pairs of core period and clk_cfg offset | pass | 120 of 120 runs, and the end of a run in all eight eighths of the clk_cfg cycle (on the RTL, for both grades) | the same run | own (`make bench-phases`) |
+| coverage | 90% lines and branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | sign-off |
+| cells | about 80,000 | 58,371 synthesized, 64,057 placed | 58,240 synthesized, 64,524 placed | sign-off |
+| power at the workload | | 164.2 mW, of which 127.6 mW macros (est.) | 176.8 mW, of which 136.7 mW macros (est.) | sign-off |
 
 ## Status
 
-Release 1.1 (commit 0249ada) has two speed grades of the same RTL, outline
-and pins. The **1.40 GHz grade is signed off**: `make release` in a clean
-clone gives **SIGNOFF PASS** from `make signoff` (30 checks passed, lock, goals and record among them) and **SIGNOFF PASS** from `signoff run --release` on the same build, and every one of the project's own checks passes.
-The **1.50 GHz grade is not signed off**: `make release GRADE=fast` gives
-**SIGNOFF OPEN** from `make signoff` (26 passed; open: bench, coverage, mutants, gatesim, each listed in tb/pending) and **SIGNOFF FAIL** from `signoff run --release`, whose bars allow nothing open. Every timing, layout, drop and deck check of it passes, and
-its own checks pass, but in release 1.1 one of its hand-off views failed its
-check (see Open). What stays open in sign-off is one run of the locked testbench,
-test=registers, which fails at 666 ps on a read of CAPTURE that the testbench
-makes after the run has ended, and the gate-level runs, coverage and mutants
-that this run stops ([runs/10_fast_grade.rst](runs/10_fast_grade.rst),
-tb/pending).
+Release 1.2 (commit f33871a) has two speed grades of the same RTL, outline
+and pins, and **both are signed off**. In one clean clone, `make release`
+gave **SIGNOFF PASS** from `make signoff` (31 checks passed, lock, faults,
+goals and record among them) and **SIGNOFF PASS** (31 passed) from `signoff run --release` on
+the same build for the 1.40 GHz grade, and `make release GRADE=fast` gave
+**SIGNOFF PASS** (31 passed) and **SIGNOFF PASS** (31 passed) from `signoff run --release` for the 1.50 GHz grade. Every
+one of the project's own checks passes in both grades, and so does every
+hand-off view's check. tb/pending holds only the locked row. What the
+release did not run is listed under Release 1.2 below.
 
-The RTL is frozen at commit c22cba2 and was not changed for release 1.1. The
-die (388.152 x 259.470 um), the core, the macro places and now the 209 signal
-pin places are fixed. The pins come from release 1.0's layout
-([views/mre.pins](views/mre.pins), written by `make pin-places`), so a chip
-wired to release 1.0 takes either grade of 1.1 in the same place. The design
-is one flat level, so there is no hierarchy to time flat.
+The RTL is frozen at commit c22cba2 and did not change for release 1.2. The
+die (388.152 x 259.470 um), the core, the macro places and the 209 signal
+pin places of release 1.0 ([views/mre.pins](views/mre.pins)) are fixed, so a
+chip wired to release 1.0 takes either grade in the same place. The layouts
+of both grades changed in their clock tree, so the figures above replace
+those of release 1.1. The design is one flat level, so there is no hierarchy
+to time flat.
 
 Closed:
 
 - Specification, interface, reference model and generated cases; RTL of every
   unit at full size; self-checking testbench of 12 runs; coverage and
   mutants as in the table.
+- The end of a run in the testbench: every read of a result register is
+  judged by the time of its request against the end-of-run copy that the
+  interface describes, and test=registers reads every result register back
+  to back until DONE. Two deliberate faults fail it, one of which the
+  release 1.1 bench missed
+  ([runs/13_end_of_run.rst](runs/13_end_of_run.rst)).
+- The testbench at ten pairs of core period (0.625 to 0.800 ns) and clk_cfg
+  offset (`make bench-phases`), in CI and in the release. It found two more
+  bench races, at 0.800 and 0.650 ns, which were mended in the bench; a
+  sweep of 1,296 runs then passed.
 - Two speed grades: `GRADE=fast` selects the 1.50 GHz grade, and each grade's
   settings file (flow/grade_standard.tcl, flow/grade_fast.tcl) gives its core
   period, which the one set of constraints reads (the specification, section
@@ -92,10 +102,10 @@ Closed:
   with one alternating 50 um bump array, scan swap and stitching (16 chains),
   clock tree, routing, GDS. The flow repeats exactly at its fixed four threads.
   No cell output is left driving nothing.
-- The closure plan of the 1.50 GHz grade by path class
-  ([runs/09_fast_plan.rst](runs/09_fast_plan.rst)); its first attempt met every
-  timing target without other changes ([runs/10_fast_grade.rst](runs/10_fast_grade.rst)),
-  and its closure report ([runs/11_fast_closure.rst](runs/11_fast_closure.rst)).
+- The scan clocks' entry: clk_scan0 reaches its latest sink 45.0 ps (1.40 GHz)
+  and 36.7 ps (1.50 GHz) inside the 380 ps that we hold every clock to, after
+  the group-0 mux was moved ahead of the register port's split
+  ([runs/14_scan_clock_entry.rst](runs/14_scan_clock_entry.rst)).
 - The project's own checks on the final layout of each grade, each seen to
   fail on a committed bad input (`make test-own-checks`).
 - Equivalence of the routed, scan-stitched netlist with the RTL, scan held
@@ -104,34 +114,35 @@ Closed:
 - Hand-off views of either grade and integration notes
   ([doc/integration.rst](doc/integration.rst)), each view loaded once as an
   integrator would (`make check-handoff`), and the two grades' abstracts
-  compared and found equal.
+  compared and found equal (`make check-lef-compare`). The stand-alone SDCs
+  take the reference register that sign-off takes
+  ([runs/15_handoff_sdc.rst](runs/15_handoff_sdc.rst)).
 - CI (`.ci/run` in a clean clone with an empty HOME) carries both grades
-  through detailed routing; it passed in 14 minutes at commit 0249ada, beside the release run.
+  through detailed routing and runs the bench at its ten phases; it passed in
+  14 minutes at commit a4da1db, beside the release run.
 
-Open (these are weaknesses we list; only the first is a failing check):
+Open (these are weaknesses we list; no check fails):
 
-- The 1.50 GHz grade's testbench run test=registers fails, as above. The
-  testbench is locked for this release, so it is listed in tb/pending and
-  the 1.50 GHz grade is not signed off.
-- In release 1.1 the 1.50 GHz grade's hand-off check failed on one view:
-  the port delays of the stand-alone shift SDC at SS lay 5.4 to 7.6 ps from
-  the committed constraints (bar 5 ps), and `make release GRADE=fast`
-  stopped there ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)). The
-  check's timer had lost the registers behind the clock gates in shift. Views
-  rebuilt from the release layouts now pass in both grades, within 1.7 ps
-  ([runs/15_handoff_sdc.rst](runs/15_handoff_sdc.rst)), but no release run
-  has been repeated.
-- In the 1.50 GHz grade the insertion delay of clk_scan0 in shift at SS is
-  379.6 ps, 0.4 ps inside the 380 ps that we hold every group clock to
-  (371.9 ps in the 1.40 GHz grade).
-- Hold at FF in the 1.40 GHz grade is +3.4 ps at sign-off, less than the
-  grade had in release 1.0 (+6.6 ps).
+- Functional setup at SS is +15.8 ps in the 1.50 GHz grade and +27.4 ps in
+  the 1.40 GHz grade, 8.9 and 10.5 ps less than in release 1.1. The clock
+  tree stage's repair took another course after the scan clock change
+  ([runs/14_scan_clock_entry.rst](runs/14_scan_clock_entry.rst)). Hold at FF
+  is +3.9 ps in the 1.50 GHz grade's shift mode.
+- The group muxes stand at the top of the logic strip rather than near its
+  middle, where the clock tree stage means to place them; the cause has not
+  been looked into ([runs/14_scan_clock_entry.rst](runs/14_scan_clock_entry.rst)).
+- The testbench cannot see a result register that is copied one or a few
+  clk_cfg cycles after the others: accesses are two cycles apart, and the
+  rules that it checks do not predict the copy edge. Two of the new check's
+  branches (a value that is neither copy, a read after DONE that is not the
+  new copy) have not been seen to fail
+  ([runs/13_end_of_run.rst](runs/13_end_of_run.rst)).
 - Seven mutants survive that no port test can show in a zero-delay
   simulation ([runs/04_mutants.rst](runs/04_mutants.rst)).
 - The equivalence job leaves glitches on clocks and resets unchecked
   (control_rule off, needed for six clocks), and two seeded faults far from
   the ports ended undecided rather than failing with a trace.
-- The placed cell count, 64,085 with taps and fill (58,371 synthesized), is
+- The placed cell count, 64,057 (58,371 synthesized), is
   below the planned 80,000 at the top of the sizing range. No logic was
   added to reach it.
 - The SRAM macros have a typical view only, so every macro figure is an
@@ -146,29 +157,30 @@ Open (these are weaknesses we list; only the first is a failing check):
 - Sign-off's utilisation_pct reads 182.7 because it counts only the rows
   outside the macro area. No limit judges it.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 0249ada. In one clean clone, `make release` and then
-`make release GRADE=fast` each ran the grade's `make signoff` (the flow, the
-sign-off command and the own checks), the floorplan check, the early
-sign-off, the hand-off views and their check, the drop maps, the closure
-report, every own check's bad case, and `signoff run --release`
-([runs/12_release_1_1.rst](runs/12_release_1_1.rst)). The 1.40 GHz run ended
-with exit 0. The 1.50 GHz run stopped at its hand-off check (see Open), and
-its remaining steps, `signoff run --release` among them, ran by hand on the
-same build.
+Release 1.2 is commit f33871a. In one clean clone with nothing built,
+`make release` and `make release GRADE=fast` ran side by side. Each ran the
+grade's `make signoff` (the flow, the sign-off command and the own checks),
+the floorplan check, the early sign-off, the hand-off views and their check,
+the drop maps, the closure report, every own check's bad case, and
+`signoff run --release`. The 1.40 GHz run also ran the bench at its ten
+phases with its bad case, and the 1.50 GHz run compared its abstract with
+the 1.40 GHz grade's ([runs/16_release_1_2.rst](runs/16_release_1_2.rst)).
 
 | grade | `make signoff` | `signoff run --release` | released |
 | --- | --- | --- | --- |
-| 1.40 GHz, signoff/mre.toml | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | yes |
-| 1.50 GHz, signoff/mre_fast.toml | SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants, gatesim | SIGNOFF FAIL, 26 passed; failed: bench, coverage, mutants, gatesim (the release bars allow nothing open) | no, not signed off |
+| 1.40 GHz, signoff/mre.toml | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | yes |
+| 1.50 GHz, signoff/mre_fast.toml | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | yes |
+
+Both runs ended with exit 0 after 1 h 40 min on a shared machine.
 
 | deliverable | where | from |
 | --- | --- | --- |
 | GDS, abstract LEF, Liberty (func and shift at SS, TT, FF), timing and LVS netlists, SPEF (maximum and minimum RC), stand-alone SDC per mode and corner | build/mre/handoff/ (1.40 GHz), build/mre_fast/handoff/ (1.50 GHz, Liberty at 666 ps) | `make handoff [GRADE=fast]`; checked by `make check-handoff [GRADE=fast]` |
 | pin places of both grades | [views/mre.pins](views/mre.pins) | release 1.0's layout, `make pin-places` |
 | static drop maps and worst drop per rail, func and shift | build/mre*/handoff/ir/ | sign-off's drop analysis (func) and the own shift drop check, `make handoff-reports` |
-| shift simulation through every chain, memory BIST on the final netlist | runs/12_release_1_1.rst | `make check-shift-sim`, `make check-bist-netlist` |
+| shift simulation through every chain, memory BIST on the final netlist | [runs/16_release_1_2.rst](runs/16_release_1_2.rst) | `make check-shift-sim`, `make check-bist-netlist` |
 | scan chain descriptions | [views/mre.scan_chains.txt](views/mre.scan_chains.txt), [views/mre_fast.scan_chains.txt](views/mre_fast.scan_chains.txt) | the placement stage; sign-off's rebuilt check holds each copy equal |
 | constraints of both modes and grades | [constraints/](constraints/) | committed; stand-alone copies in each hand-off folder |
 | integration notes | [doc/integration.rst](doc/integration.rst) | figures from the release run |
@@ -178,8 +190,10 @@ with the macros filled in, timing of the hand-off models against the flat
 netlist at TT and FF (compared at SS), and the equivalence job's seeded
 faults (run once, recorded in [tools/README.rst](tools/README.rst)).
 
-Release 1.0 (commit 42ae73b, [runs/08_release.rst](runs/08_release.rst)) was
-the 1.40 GHz grade with pins from the pin placer. Its pins are those of 1.1.
+Release 1.1 (commit 0249ada, [runs/12_release_1_1.rst](runs/12_release_1_1.rst))
+signed off the 1.40 GHz grade only. Release 1.0 (commit 42ae73b,
+[runs/08_release.rst](runs/08_release.rst)) was the 1.40 GHz grade with pins
+from the pin placer, whose places every later release keeps.
 
 ## Test command
 
@@ -189,8 +203,7 @@ test command:
 - `python3 model/test_model.py`, the reference model's self-test;
 - `signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants`,
   and the 1.50 GHz grade's bench at its own period
-  (`signoff run signoff/mre_fast.toml --only lock,design,bench`, open on the
-  run listed in tb/pending);
+  (`signoff run signoff/mre_fast.toml --only lock,design,bench`);
 - every testbench run on the RTL at each pair of `clk_core` period and
   `clk_cfg` start offset in tests/cases/bench_phases.txt, four at a time,
   which must also place the registers run's last merged word in every
@@ -205,8 +218,8 @@ test command:
 `make signoff` runs the whole flow, the full sign-off and the project's own
 checks. `make release` adds the hand-off views and their check, the drop
 maps, the closure report and the release bars. Each takes `GRADE=fast` for
-the 1.50 GHz grade, whose hand-off check also compares its abstract with the
-1.40 GHz grade's, so that grade's views must be built first.
+the 1.50 GHz grade, whose release also compares its abstract with the
+1.40 GHz grade's, so that grade's views must be built by then.
 
 ## Tools
 
