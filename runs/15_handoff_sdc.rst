@@ -119,4 +119,7 @@ Open
   in the flow.
 - The check item that counts the freed gates failed once, as it should, on
   a one-buffer netlist without gates. It passed on both grades' netlists.
-- No release run was repeated, and sign-off was not run on the new views.
+- The figures above come from the layouts of release 1.1. Release 1.2
+  (runs/16) built the views again from its own layouts, where the SDCs lie
+  within 1.6 ps (1.40 GHz) and 1.8 ps (1.50 GHz) of the committed
+  constraints. Sign-off itself reads no hand-off view.
