@@ -119,7 +119,8 @@ Closed:
   ([runs/15_handoff_sdc.rst](runs/15_handoff_sdc.rst)).
 - CI (`.ci/run` in a clean clone with an empty HOME) carries both grades
   through detailed routing and runs the bench at its ten phases; it passed in
-  14 minutes at commit a4da1db, beside the release run.
+  14 minutes at commit a4da1db, beside the release run, and in 12 minutes at
+  commit 006aef4.
 
 Open (these are weaknesses we list; no check fails):
 
