@@ -140,6 +140,10 @@ Open (these are weaknesses we list; no check fails):
   ([runs/13_end_of_run.rst](runs/13_end_of_run.rst)).
 - Seven mutants survive that no port test can show in a zero-delay
   simulation ([runs/04_mutants.rst](runs/04_mutants.rst)).
+- Sign-off's own equivalence of the netlist with the RTL rests 143 (1.40 GHz)
+  and 150 (1.50 GHz) of its 34,210 compare points on random cycles rather
+  than a proof (a note of its rtl check in the release run), where our own
+  equivalence job proves the routed netlist.
 - The equivalence job leaves glitches on clocks and resets unchecked
   (control_rule off, needed for six clocks), and two seeded faults far from
   the ports ended undecided rather than failing with a trace.
