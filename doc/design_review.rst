@@ -180,7 +180,8 @@ gives two figures, they are those of the 1.40 GHz and the 1.50 GHz grade.
        weight 0; zero weight sum gives an erasure; median of two defined.
      - Model cases and bench runs ``short``, ``flat``, ``n2``.
      - pass: bench stalls (case short), flat and n2, both grades (runs/16);
-       the model cases were not run in release 1.2
+       the model's self-test is not part of the release, and passed in CI at
+       commit 006aef4
    * - R19
      - Leaving shift mode runs the core from scan data.
      - medium
