@@ -75,11 +75,15 @@ Registers
 
 Addresses are register numbers. An address not listed reads 0 and ignores
 writes, and a write to a read-only register is acknowledged and ignored.
+Revision B adds ERASED and sets the revision field of ID. In revision A,
+address 0x07 is unlisted and reads 0, and ID reads 0x4D524505 at READS = 5;
+in revision B ID reads 0x4D524515.
 
 =======  ============  ======  ===========  ==================================================
 addr     name          access  reset        content
 =======  ============  ======  ===========  ==================================================
-0x00     ID            RO      0x4D524500   bits 31:8 "MRE", bits 2:0 READS
+0x00     ID            RO      0x4D524500   bits 31:8 "MRE", bits 7:4 revision (0 for A, 1
+                                 + 16 rev    for B), bits 2:0 READS
                                  + READS
 0x01     COMMAND       WO      -            bits 1:0 operation (1 START, 2 BIST, 0 and 3 none),
                                             bits 6:4 N
@@ -92,6 +96,8 @@ addr     name          access  reset        content
                                             read r, bit 15+r parameter macro of read r
 0x06     CAPTURE       RO      0            bits 4:0 started bits, bits 12:8 overflow per
                                             read, bit 16 bad index, bit 17 unstarted word
+0x07     ERASED        RO      0            bits 15:0 erasure flags in the merged words taken
+                                            in the last run (0 to 36,864); revision B only
 0x08+r   COUNT_r       RO      0            bits 12:0 word count of read r (0 to 6,144)
 0x10+r   MASKED_r      RO      0            bits 8:0 segments of read r with any mask bit
 0x20+k   SEGMAP_k      RO      0            bit j: segment 32k+j masked in some read, k = 0..7
@@ -100,11 +106,20 @@ addr     name          access  reset        content
 The drop flags in CAPTURE cover the capture between the previous accepted
 START (or core reset, or BIST) and the START that copied them.
 
-COUNT, CAPTURE, MASKED, SEGMAP and CYCLES are copies taken at the end of the
-last START that ended normally. COUNT and CAPTURE hold the values from the
+COUNT, CAPTURE, MASKED, SEGMAP, CYCLES and ERASED are copies taken at the end
+of the last START that ended normally. COUNT and CAPTURE hold the values from the
 moment that START was accepted. BIST_FAIL is the copy taken at the end of the
 last BIST that ended normally. They never show a value in motion. Addresses
 0x08+r and 0x10+r for ``r`` of ``READS`` or more read 0.
+
+ERASED counts the erasure flags (bit 7 of each byte of ``mrg_data``) of every
+merged word taken, that is at an edge where ``mrg_valid`` and ``mrg_ready``
+are both high, from the acceptance of the START to its last merged word. A
+word that is offered but not taken is not counted. A run of valid words gives
+the number of erased samples of the sector, and a START after BIST gives
+36,864, since every sample is then an erasure. ERASED is a copy like CYCLES:
+a core reset during a run keeps the previous value, BIST leaves it, and a
+register port reset returns it to 0 with every other register.
 
 STATUS
 ~~~~~~
@@ -152,10 +167,17 @@ result registers read during a run or capture        the previous copy, unchange
 result read as the copy at the end of a run lands    the previous copy or the new one, whole; every
                                                      result register and DONE change at one edge
 START after BIST                                     runs; every word is invalid (counts are 0), so
-                                                     every merged sample is an erasure
-core reset during a run or BIST                      ABORTED; results of the previous command kept
+                                                     every merged sample is an erasure and ERASED
+                                                     reads 36,864
+merged word offered but not taken                    not counted in ERASED; counted once when taken
+core reset during a run or BIST                      ABORTED; results of the previous command kept,
+                                                     ERASED too
+BIST after a START                                   runs; COUNT, CAPTURE, MASKED, SEGMAP, CYCLES and
+                                                     ERASED keep the START's copy
 core reset during the command handshake              ABORTED; the core does not run the command
-register port reset during a run                     the run goes on; its result is not copied
+register port reset during a run                     the run goes on; its result is not copied, and
+                                                     every register, ERASED included, reads its
+                                                     reset value
 register port reset during the handshake             the core drops the handshake; a command that it
                                                      had accepted runs to its end, unreported
 access in the first cycle after a reset ends         taken normally
