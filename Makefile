@@ -171,3 +171,4 @@ test-check-floorplan:
 
 include project.mk
 include scripts/checks.mk
+include revision_b.mk

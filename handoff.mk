@@ -1,8 +1,10 @@
 # HAND-OFF VIEWS
 # GDS, abstract LEF, a Liberty model and a stand-alone SDC for each mode and corner, the timing and
-# LVS netlists, SPEF and the scan chain description, all in build/mre/handoff.
-HANDOFF := $(BUILD)/handoff
+# LVS netlists, SPEF and the scan chain description, all in build/mre/handoff. FLOW_BUILD names
+# another layout's folder (revision B's), and HANDOFF_CHECK and HANDOFF_SCAN_CHAINS go with it.
+HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_CHECK := build/handoff_check$(GRADE_SUFFIX)
+HANDOFF_SCAN_CHAINS := views/$(TARGET).scan_chains.txt
 HANDOFF_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
 .PHONY: handoff check-handoff test-check-handoff check-lef-compare test-check-lef-compare handoff-reports
@@ -10,7 +12,7 @@ HANDOFF_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 # The views come from the frozen layout. No file of the flow is a prerequisite, since make would
 # then run the flow to renew it, so a missing layout stops the recipe instead.
 handoff:
-	@test -f $(BUILD)/final.odb && test -f $(BUILD)/final.gds || { echo "no final layout in $(BUILD)"; exit 1; }
+	@test -f $(FLOW_BUILD)/final.odb && test -f $(FLOW_BUILD)/final.gds || { echo "no final layout in $(FLOW_BUILD)"; exit 1; }
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF) $(HANDOFF_CHECK)/logs
 	$(LAYOUT) flow/handoff.tcl > $(HANDOFF_CHECK)/logs/handoff.log 2>&1
@@ -21,8 +23,8 @@ handoff:
 	  FLOW_MODE=$${run%_*} FLOW_CORNER=$${run#*_} $(LAYOUT) flow/handoff_sdc.tcl \
 	    > $(HANDOFF_CHECK)/logs/handoff_sdc_$$run.log 2>&1 || exit 1; \
 	done
-	cp $(BUILD)/final.gds $(HANDOFF)/mre.gds
-	cp views/$(TARGET).scan_chains.txt $(HANDOFF)/
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/mre.gds
+	cp $(HANDOFF_SCAN_CHAINS) $(HANDOFF)/
 	ls $(HANDOFF)
 
 # CHECK OF THE VIEWS

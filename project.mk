@@ -1,6 +1,6 @@
 # MODEL AND CASES
 .PHONY: scan-description doc-image cases model-test bench mutants coverage equiv ci ci-flow signoff tools-check check-route test-check-route bumps \
-  bench-phases test-bench-phases
+  bench-phases test-bench-phases layout-revision-a signoff-revision-a release-revision-a
 
 cases:
 	python3 model/gen_cases.py --reads $(READS)
@@ -29,12 +29,13 @@ coverage: $(GRADE_DESIGN)
 # word over that cycle and the script fails unless it reaches every eighth of it.
 BENCH_PHASES := build/bench_phases
 BENCH_PAIRS := tests/cases/bench_phases.txt
+BENCH_DESIGN ?= design.json
 BENCH_PHASES_RUN = BENCH_SIMULATOR="$(SIMULATION_ONE_THREAD)" BENCH_JOBS=4 BENCH_TIME_LIMIT=60 \
-  tclsh scripts/bench_phases.tcl design.json $(BENCH_PAIRS)
+  tclsh scripts/bench_phases.tcl $(BENCH_DESIGN) $(BENCH_PAIRS)
 
 bench-phases:
 	rm -rf $(BENCH_PHASES) && mkdir -p $(BENCH_PHASES)
-	$(BENCH_PHASES_RUN) $(BENCH_PHASES) rtl
+	$(BENCH_PHASES_RUN) $(BENCH_PHASES) $(CHECK_RTL)
 
 # The bad case must fail a run that passed in the last make bench-phases on the RTL, since a
 # failure of both would say nothing about the fault.
@@ -65,12 +66,15 @@ test-check-route:
 # Both grades run their bench at their own period and their flow through detailed routing, with
 # the early sign-off, the floorplan check and the equivalence proof. Coverage and mutants do not
 # depend on the period, so they run once. The bench also runs at every pair of the pair file.
+# Revision B then runs its bench and its ECO on each grade's routed layout.
 ci: tools-check model-test
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci$(GRADE_SUFFIX)
 	$(MAKE) GRADE=fast bench
 	$(MAKE) bench-phases test-bench-phases
 	$(MAKE) ci-flow
 	$(MAKE) GRADE=fast ci-flow
+	$(MAKE) ci-revision-b
+	$(MAKE) GRADE=fast ci-revision-b
 
 ci-flow: synth floorplan place timing check-floorplan test-check-floorplan early route report check-route test-check-route equiv
 
@@ -89,10 +93,16 @@ doc-image: $(BUILD)/final.def flow/image.tcl
 	  openroad -no_splash -gui -exit flow/image.tcl > $(BUILD)/logs/doc_image.log 2>&1
 
 # SIGN-OFF
-# The whole flow to GDS, an ECO where the routed design still misses, the sign-off command and the
-# project's own checks.
-signoff: gds report $(GRADE_DESIGN)
+# Revision A's whole flow to GDS, with an ECO where the routed design still misses, then revision
+# B's functional ECO on that layout, the sign-off command on revision B and the project's own
+# checks on its layout. signoff-revision-a signs off revision A as released.
+signoff: layout-revision-a
+	$(MAKE) signoff-revision-b
+
+layout-revision-a: gds report
 	tclsh scripts/check_route.tcl $(BUILD)/final_report.txt > /dev/null || $(MAKE) eco gds report
+
+signoff-revision-a: layout-revision-a $(GRADE_DESIGN)
 	$(SIGNOFF) --out build/signoff_full$(GRADE_SUFFIX)
 	$(MAKE) own-checks
 
@@ -123,12 +133,16 @@ closure-report: $(CHECKS)/final.spef
 	@cat $(CLOSURE)/summary.txt
 
 # RELEASE
-# make signoff, the floorplan check and the early sign-off on the same build, the hand-off views
-# with their check, the drop maps and the closure report, the bench at every pair of periods and
-# offsets (once, with the standard grade, since it runs on the RTL), every own check's bad case, a
-# faster grade's abstract against the standard grade's, and last the sign-off command's release bars.
+# make release releases revision B (revision_b.mk). Revision A's release is make signoff-revision-a,
+# the floorplan check and the early sign-off on the same build, the hand-off views with their
+# check, the drop maps and the closure report, the bench at every pair of periods and offsets
+# (once, with the standard grade, since it runs on the RTL), every own check's bad case, a faster
+# grade's abstract against the standard grade's, and last the sign-off command's release bars.
 .PHONY: release
 release: signoff
+	$(MAKE) release-revision-b
+
+release-revision-a: signoff-revision-a
 	$(MAKE) check-floorplan early handoff check-handoff handoff-reports closure-report
 	$(if $(GRADE_SUFFIX),,$(MAKE) bench-phases test-bench-phases)
 	$(MAKE) test-check-floorplan test-check-route test-own-checks test-check-handoff test-check-lef-compare

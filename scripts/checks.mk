@@ -1,7 +1,10 @@
 # OWN CHECKS
 # LAYOUT_STAGE=place or cts runs the layout checks on an earlier stage, with parasitics estimated
-# from the placement, and CHECK_BUILD runs them on a copy of the build folder.
+# from the placement, and CHECK_BUILD runs them on a copy of the build folder. Revision B sets
+# CHECK_BUILD to its ECO's folder, CHECKS to an output folder of its own and CHECK_RTL to its
+# patched copy of the RTL.
 CHECK_BUILD ?= $(BUILD)
+CHECK_RTL ?= rtl
 LAYOUT_STAGE ?= final
 CHECKED_DEF := $(CHECK_BUILD)/$(LAYOUT_STAGE).def
 CHECKED_SPEF := $(CHECKS)/$(LAYOUT_STAGE).spef
@@ -121,12 +124,12 @@ define file_list
 endef
 
 check-xprop:
-	$(call file_list,rtl,$(CHECKS)/xprop/files.f)
+	$(call file_list,$(CHECK_RTL),$(CHECKS)/xprop/files.f)
 	$(RUN_CHECK) $(CHECKS)/xprop/xprop.log $(SIMULATION) -f $(CHECKS)/xprop/files.f --top xprop_tb
 
 # The bad cases patch a copy of the RTL.
 define patched_rtl
-	rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/
+	rm -rf $(1) && mkdir -p $(1) && cp -r $(CHECK_RTL) $(1)/
 	patch -s -d $(1) -p1 < $(2)
 endef
 
@@ -156,7 +159,7 @@ define latency_build
 endef
 
 check-latency:
-	$(call latency_build,rtl,$(CHECKS)/latency)
+	$(call latency_build,$(CHECK_RTL),$(CHECKS)/latency)
 	$(RUN_CHECK) $(CHECKS)/latency/latency.log $(CHECKS)/latency/Vlatency_tb
 
 test-check-latency:

@@ -1,0 +1,63 @@
+include = ["signoff/mre_revb.limits.toml", "signoff/mre.bumps.toml", "signoff/mre_revb.common.toml"]
+design = "designs/mre_revb.json"
+patience = 3
+
+[files]
+synth = "build/mre_revb/synth.v"
+def = "build/mre_revb/final.def"
+gds = "build/mre_revb/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_shift.sdc"]
+
+# ECO ON THE RELEASED LAYOUT
+# Filler cells carry no signal pin, so the frozen check leaves them out of the placement and of
+# every cell count, and the fillers that the new cells replace need no exception.
+[frozen]
+start = "build/mre/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# Twice the 250 cells planned at most for the new registers, the read-out term and their repair.
+[[goal]]
+figure = "cells_added"
+max = 500
+
+# FAULTS
+# Each patch names this grade's patched copy under build/mre_revb/rtl.
+[[fault]]
+patch = "tests/faults/revb_count_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revb_copy_kept_on_reset.patch"
+fails = "bench"
+
+# GENERATED VIEWS
+[[rebuilt]]
+committed = "signoff/mre.bumps.toml"
+built = "build/mre_revb/power_sources.toml"
+
+[[rebuilt]]
+committed = "views/mre_revb.scan_chains.txt"
+built = "build/mre_revb/scan_chains.txt"
+
+[[rebuilt]]
+committed = "designs/mre_revb.json"
+built = "build/mre_revb/design.json"
+
+[[rebuilt]]
+committed = "signoff/mre_revb.common.toml"
+built = "build/revb/mre_revb.common.toml"
