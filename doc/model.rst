@@ -30,8 +30,8 @@ The generator is seeded, so it writes the same files on every run. Every file
 starts with a comment line that names the command. The self-test covers the
 formulas with worked values (median of two to five reads, ``R(Q)``, rounding
 of negative values, ``W`` = 0 and ``SA`` = 0, threshold edges, the tie break),
-the capture flags, the upset row, and a corrupted merged word that the
-comparison must reject.
+the capture flags, the upset row, the ERASED count, and a corrupted merged
+word that the comparison must reject.
 
 Model behaviour
 ---------------
@@ -69,12 +69,15 @@ file             lines         content
 ``status.hex``   19            COUNT_0 to COUNT_4, MASKED_0 to MASKED_4,
                                SEGMAP_0 to SEGMAP_7, CAPTURE
 ``entries.hex``  256 per read  parameter entries, read by read, for debugging
+``erased.hex``   1             ERASED, the erasure flags (bit 7 of each byte) of
+                               the 6,144 merged words
 ===============  ============  ===================================================
 
 Registers of reads at or above ``READS`` read 0 in ``status.hex``. Lines of
 ``entries.hex`` for reads at or above ``N`` are 0 and do not reflect the
 macros. The ``empty`` case has no stimulus, so its ``stim.hex`` holds only the
-comment line.
+comment line. ``erased.hex`` is read by the revision B testbench alone, which
+also checks it against the flags in ``expect.hex``.
 
 Every case starts from a core reset, with two exceptions. ``short`` runs right
 after ``full3`` with no reset between, so that the words of ``full3`` stay

@@ -261,6 +261,7 @@ def write_case(directory, case, result, reads, header):
     write_hex(os.path.join(directory, "expect.hex"), header, result.merged, 12)
     write_hex(os.path.join(directory, "status.hex"), header, result.status_words(), 8)
     write_hex(os.path.join(directory, "entries.hex"), header, entries, 8)
+    write_hex(os.path.join(directory, "erased.hex"), header, [result.erased()], 8)
 
 
 def summary_line(case, result):

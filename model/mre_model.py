@@ -12,6 +12,7 @@ MACRO_ROWS = 2048
 
 DEFAULT_THRESHOLD = 0x40C
 ERASURE = 0xC0
+ERASURE_FLAG = 0x80
 FULL_MASK = 0x3F
 
 # selected ranks by the number of unmasked reads
@@ -154,6 +155,15 @@ class RunResult:
         for word in self.merged:
             for i in range(WORD_SAMPLES):
                 if (word >> (8 * i)) & 0xFF == ERASURE:
+                    total += 1
+        return total
+
+    # ERASED register: bit 7 of every byte, whatever the sample bits hold
+    def erased(self):
+        total = 0
+        for word in self.merged:
+            for i in range(WORD_SAMPLES):
+                if (word >> (8 * i)) & ERASURE_FLAG:
                     total += 1
         return total
 

@@ -176,6 +176,7 @@ def test_upset_row():
     result = engine.run(3)
     erased = [a for a in range(model.SECTOR_WORDS) if result.merged[a] == 0xC0C0C0C0C0C0]
     assert erased == rows
+    assert result.erased() == 6 * len(rows)
 
 
 # SECTORS
@@ -197,6 +198,7 @@ def test_empty_after_bist():
     assert result.masked == [256] * 5
     assert result.segmap == [0xFFFFFFFF] * 8
     assert result.status_words()[:5] == [0] * 5
+    assert result.erased() == model.SECTOR_SAMPLES
 
 
 def test_short_after_full3():
@@ -209,6 +211,17 @@ def test_short_after_full3():
     expect_equal(alone.status_words(), after.status_words(), "short status")
     assert after.counts == [6144, 3001, 6144, 0, 0]
     assert after.capture == 0x7 | (1 << 10) | (1 << 16) | (1 << 17)
+
+
+def test_erased_register():
+    result = gen_cases.run_case(model.Engine(5), gen_cases.n1_case())
+    assert result.erased() == 0
+
+    # only bit 7 counts, one per byte
+    result.merged = [0x80C0007F4000] + [0] * (model.SECTOR_WORDS - 1)
+    assert result.erased() == 2
+    result.merged = [0xFFFFFFFFFFFF] * model.SECTOR_WORDS
+    assert result.erased() == 36864
 
 
 def test_corruption_is_detected():

@@ -39,17 +39,18 @@ figure = "cells_added"
 max = 500
 
 # FAULTS
-# The patches name the 1.40 GHz grade's copy under build/mre_revb/rtl, so this grade strips those
-# three folders from their paths and plants them in its own copy.
+# The patches name the 1.40 GHz grade's copy under build/mre_revb/rtl. Each grade strips those
+# three folders from their paths and plants them in its own copy, which also serves where build/
+# is a link, since the patch program refuses paths through one.
 [[fault]]
-name = "revb_count_not_cleared"
-build = "patch -s -p3 --batch --forward -d build/mre_fast_revb < tests/faults/revb_count_not_cleared.patch"
-fails = "bench"
+name = "revb_offered_words"
+build = "patch -s -p3 --batch --forward -d build/mre_fast_revb < tests/faults/revb_offered_words.patch"
+fails = "bench:run/test=stalls"
 
 [[fault]]
-name = "revb_copy_kept_on_reset"
-build = "patch -s -p3 --batch --forward -d build/mre_fast_revb < tests/faults/revb_copy_kept_on_reset.patch"
-fails = "bench"
+name = "revb_no_clear"
+build = "patch -s -p3 --batch --forward -d build/mre_fast_revb < tests/faults/revb_no_clear.patch"
+fails = "bench:run/test=stalls"
 
 # GENERATED VIEWS
 [[rebuilt]]
