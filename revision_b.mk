@@ -143,6 +143,27 @@ signoff-revision-b: $(REVB_BUILD)/final.gds $(REVB_BUILD)/final_report.txt revb-
 	$(REVB_SIGNOFF) --out build/signoff_full$(GRADE_SUFFIX)_revb
 	$(MAKE) $(REVB_SETTINGS) own-checks
 
+# REVISION A AS RELEASED
+# Release 1.2's verdict on revision A stands only while make rebuilds the same layouts. The GDS
+# is compared with its write dates read as zero, since the stream writer dates every header.
+REVISION_A := build/revision_a$(GRADE_SUFFIX)
+
+.PHONY: check-revision-a test-check-revision-a
+
+check-revision-a:
+	@mkdir -p $(REVISION_A)
+	grep ' $(BUILD)/' views/revision_a.digests > $(REVISION_A)/released.digests
+	$(RUN_CHECK) $(REVISION_A)/digests.log python3 scripts/layout_digest.py $(REVISION_A)/released.digests
+
+# A DEF with one line more must fail.
+test-check-revision-a:
+	@mkdir -p $(REVISION_A)/bad
+	cp $(BUILD)/final.def $(REVISION_A)/bad/final.def
+	echo "# one line more" >> $(REVISION_A)/bad/final.def
+	grep ' $(BUILD)/final.def' views/revision_a.digests | sed 's# $(BUILD)/# $(REVISION_A)/bad/#' > $(REVISION_A)/bad/released.digests
+	! $(RUN_CHECK) $(REVISION_A)/bad/digests.log python3 scripts/layout_digest.py $(REVISION_A)/bad/released.digests
+	@$(call EXPECT_FAILURE,$(REVISION_A)/bad/digests.log)
+
 # RELEASE
 # Revision A's abstract of the same grade is the reference for revision B's, which must not
 # differ. The bench at every pair of periods and offsets runs once, with the standard grade, on
@@ -156,8 +177,8 @@ release-revision-b:
 	$(if $(GRADE_SUFFIX),,$(MAKE) $(REVB_SETTINGS) bench-phases test-bench-phases)
 	$(MAKE) test-check-floorplan test-check-route
 	$(MAKE) $(REVB_SETTINGS) test-own-checks test-check-handoff test-check-lef-compare LEF_REFERENCE=$(REVB_BUILD)/handoff/mre.lef
-	@echo "revision A's layout, for a comparison with the release:"
-	@md5sum $(BUILD)/final.def $(BUILD)/final.gds
+	$(MAKE) test-check-revision-a
+	$(MAKE) check-revision-a || $(MAKE) signoff-revision-a
 	$(REVB_SIGNOFF) --release --out build/signoff_release$(GRADE_SUFFIX)_revb
 
 # CONTINUOUS INTEGRATION
