@@ -3,12 +3,15 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, and the
-budgets. A second review of the plan added R21 to R24. Each finding below gives
-the failing case, its severity, the fix now in the specification, and the test
-or run that covers it. The result column gives the outcome in release 1.2,
-commit f33871a (runs/16), which ran every covering test and check again for
-both grades, and a row says so where a test was not run. Where a result
-gives two figures, they are those of the 1.40 GHz and the 1.50 GHz grade.
+budgets. A second review of the plan added S1 to S4, and the review of
+revision B, the ERASED register by functional ECO, added R21 to R24. Each
+finding below gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. The result column gives the
+outcome in release 1.2, commit f33871a (runs/16), which ran every covering test
+and check again for both grades, and a row says so where a test was not run.
+Where a result gives two figures, they are those of the 1.40 GHz and the
+1.50 GHz grade. R21 to R24 concern revision B, which release 1.2 does not
+hold, so their outcome is in the run record of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +102,7 @@ gives two figures, they are those of the 1.40 GHz and the 1.50 GHz grade.
      - A checkerboard of bumps leaves each rail one bump per 5,000 um2 and a
        predicted drop of 2.5 to 2.9% against 2.4%.
      - medium
-     - Superseded by R24: the bump array is fixed by the 50 um pitch, so the
+     - Superseded by S4: the bump array is fixed by the 50 um pitch, so the
        M8 and M9 straps are sized for one bump of each rail at every other
        site, each feeding the straps under a 16 um pad.
      - Sign-off static drop in func; the project's shift-mode drop script.
@@ -198,7 +201,7 @@ gives two figures, they are those of the 1.40 GHz and the 1.50 GHz grade.
      - ``signoff run --early`` in CI; full timing in both modes.
      - pass: early sign-off; constrained, sdc and slack in both modes; both
        grades (runs/16)
-   * - R21
+   * - S1
      - START with N = 0 is refused but done never rises, so software hangs;
        after a register port reset a refused BIST takes the old run's done
        as a pass.
@@ -208,7 +211,7 @@ gives two figures, they are those of the 1.40 GHz and the 1.50 GHz grade.
      - Bench collision runs: N = 0, and BIST after a register port reset
        during a run.
      - pass: bench collisions and resets, both grades (runs/16)
-   * - R22
+   * - S2
      - The asynchronously asserted reset level forces ``mrg_valid``,
        ``smp_ready`` and ``cfg_ack`` low inside the partner's setup window.
      - high
@@ -217,7 +220,7 @@ gives two figures, they are those of the 1.40 GHz and the 1.50 GHz grade.
      - Bench reset runs; sign-off timing of the port paths.
      - pass: bench resets on the RTL and both netlists; port timing in both
        modes; both grades (runs/16)
-   * - R23
+   * - S3
      - Leaving shift mode gives only two cycles of reset, and a scanned
        ``mrg_valid`` can reach the port at edge 3.
      - medium
@@ -227,7 +230,7 @@ gives two figures, they are those of the 1.40 GHz and the 1.50 GHz grade.
      - Bench run returning from shift mode.
      - pass: bench shift on the final netlist, both grades (runs/16); it
        first failed before the fix (runs/05)
-   * - R24
+   * - S4
      - Two offset 50 um bump arrays put VDD and VSS bumps 35 um apart, which
        a 50 um pitch does not allow.
      - medium
@@ -235,3 +238,54 @@ gives two figures, they are those of the 1.40 GHz and the 1.50 GHz grade.
        the drop analysis of both modes.
      - Sign-off static drop; the project's shift-mode drop script.
      - pass: 1.60% / 1.71% in func, 0.25% / 0.22% in shift (runs/16)
+   * - R21
+     - Register port flops may stand only at the head of chain 0, ahead of its
+       lockup latch. The 16 ERASED copy flops there make chain 0 702 flops
+       long against 686 in chains 1 to 3, a spread of 16 where a group allows
+       one. The new core flops are in group 3 and cannot even it out.
+     - medium
+     - Chain 0 hands its last twelve core flops to the ends of chains 1 to 3,
+       four each, by rewiring, so every group-0 chain holds 690. The counter
+       flops are spread over the group-3 chains to within one flop.
+     - The own scan check (``scripts/check_scan.tcl``) and the shift
+       simulation through every chain, on both grades' revision B layouts.
+     - not part of release 1.2, see the run record of release 1.3
+   * - R22
+     - The clock leaves nearest the output register can be those of read 4's
+       slice or lane 5, both group 3 and gated off outside their pass. On such
+       a leaf the gate closes about edge 8 after the last read address, while
+       the last word is taken at edge 17, so about ten words' flags are lost
+       (36,804 instead of 36,864 after BIST, up to 144 more with
+       ``mrg_ready`` low at the end). The clear at START meets a closed gate
+       too, so two STARTs after BIST read 8,192.
+     - high
+     - The 23 counter flops hang on an ungated leaf of the output FIFO's
+       tree. The ECO script traces each new flop's clock path back to its
+       clock mux and stops on a gate.
+     - The ECO script's clock-path trace. Revision B testbench runs with two
+       STARTs in a row, START after BIST, and ``mrg_ready`` low over the last
+       words, in the gate-level simulation of sign-off's bench on both
+       grades' revision B netlists.
+     - not part of release 1.2, see the run record of release 1.3
+   * - R23
+     - The results' qualified crossing names its sources one by one, so the
+       16 paths from the new counter into the copy flops are unlisted and the
+       crossings check fails both revision B configurations. Adding the name
+       to the common file fails revision A, where it matches nothing.
+     - medium
+     - A qualified crossing entry for the counter, with its reason, in the
+       revision B configurations only.
+     - The crossings check of both revision B sign-off runs, with revision A's
+       configuration unchanged.
+     - not part of release 1.2, see the run record of release 1.3
+   * - R24
+     - The plan had a register port reset keep the previous ERASED copy, while
+       that reset returns every other register, CYCLES included, to its
+       default. Built without a reset the copy reads unknown after power-up,
+       and built with one it reads 0 against the plan.
+     - medium
+     - A register port reset returns ERASED to 0 like every other register.
+       Only a core reset keeps the previous copy.
+     - The register port reset runs of the revision B testbench, which read
+       ERASED after the reset.
+     - not part of release 1.2, see the run record of release 1.3

@@ -9,12 +9,15 @@ register port on the south edge. It is one flat hard macro in ASAP7 with 20
 SRAM macros, a single 0.7 V supply fed from bumps on M9, a core clock of
 1.40 GHz or 1.50 GHz by speed grade, a 200 MHz register port clock and four
 staggered shift clocks. What it does at its ports and registers is given in
-the interface description.
+the interface description. The block has two revisions, A (release 1.2) and
+B (release 1.3), with the same ports, pins and outline (see `Revisions`_).
 
-The figures below come from release 1.2, commit f33871a (runs/16), which
-ran ``make release`` for the 1.40 GHz grade and ``make release GRADE=fast``
-for the 1.50 GHz grade in one clean clone. They are the 1.40 GHz grade's
-unless they name the grade, and `Speed grades`_ sets the two side by side.
+The figures below are revision A's. They come from release 1.2, commit
+f33871a (runs/16), which ran revision A's release for the 1.40 GHz grade and
+for the 1.50 GHz grade in one clean clone. That release is now
+``make release-revision-a [GRADE=fast]``, since ``make release`` releases
+revision B. The figures are the 1.40 GHz grade's unless they name the grade,
+and `Speed grades`_ sets the two side by side.
 
 Each table names its source, which is the sign-off command's run in the
 release run, the project's own checks on the same layout
@@ -116,9 +119,10 @@ at 666 ps. Its scan chain description, ``mre_fast.scan_chains.txt``, has the
 same chains and lengths as the 1.40 GHz grade's, with its own order of
 flops.
 
-Both grades are signed off, and ``tb/pending`` lists nothing for either.
-In the release run ``make signoff`` gave SIGNOFF PASS with 31 checks passed
-in each grade, and so did the release bars (``--release``), which allow
+Revision A is signed off in both grades, and ``tb/pending`` lists nothing
+for either. In the release run its sign-off (then ``make signoff``, now
+``make signoff-revision-a``) gave SIGNOFF PASS with 31 checks passed in each
+grade, and so did the release bars (``--release``), which allow
 nothing open. The testbench judges every result read by the time of its
 request, against the copy that the register port takes at the end of a run,
 and passes at both periods (runs/13). ``make bench-phases`` also ran every
@@ -130,6 +134,76 @@ of the 1.50 GHz grade, which release 1.1 left open, now lies within 1.8 ps
 of the committed constraints, since the check times the registers behind
 the clock gates in shift and the SDC takes sign-off's reference register
 (runs/15). See `Hand-off files`_ for the figures of both grades.
+
+Revisions
+---------
+
+Revision B adds one read-only result register, ERASED, which counts the
+erased samples of the last repaired sector, and sets the revision field of ID.
+Everything else at the ports and registers is as in revision A. The interface
+description, section Registers, gives ERASED and ID in full.
+
+========  =======  ===========  ===================  ========================
+revision  release  ID bits 7:4  ID at ``READS`` = 5  ERASED (0x07)
+========  =======  ===========  ===================  ========================
+A         1.2      0            0x4D524505           unlisted, reads 0
+B         1.3      1            0x4D524515           erasures of the last run
+========  =======  ===========  ===================  ========================
+
+Software tells the revisions apart by ID bits 7:4. It should read ID before it
+relies on ERASED, because 0 is also a count that revision B can return.
+
+Revision B is made as an ECO on each grade's released revision A layout, and
+nothing changes at the boundary. The ports, the pins and their places, the
+outline and the macro places are revision A's, so the chip can hold either
+revision in the same place with the same wiring. Inside, revision B adds 39
+scan flops and their logic in free sites, with their own timing and hold
+repair, and its sign-off allows no cell of revision A to be moved or
+removed. The specification, section Revision B, gives the details.
+
+Three things change for integration:
+
+- The hand-off views are rebuilt from revision B's layout under the names of
+  `Hand-off files`_. ``make release`` builds them into
+  ``build/mre_revb/handoff/`` and, with ``GRADE=fast``, into
+  ``build/mre_fast_revb/handoff/``. The timing models, stand-alone SDCs,
+  netlists, SPEF and GDS belong to one revision, and the chip must take them
+  all from the same one.
+- The release compares each grade's revision B abstract with revision A's of
+  the same grade, in outline, pins, obstructions and supply pins, and the two
+  must not differ.
+- The ECO script writes the scan chain description again, in the same
+  format, as ``views/mre_revb.scan_chains.txt`` and
+  ``views/mre_fast_revb.scan_chains.txt``, and the hand-off folders hold
+  copies. Flops change chains and positions, so test patterns must be made
+  from the description of the revision that the chip holds.
+
+The register port's run at the head of chain 0 takes the 16 copy flops of
+ERASED and grows to 522 flops, so the lockup latch now follows position 521.
+Chain 0 gives its last twelve core flops to chains 1 to 3, and the 23 counter
+flops join the chains of group 3. The lengths below are those of the
+1.40 GHz grade's ECO run, with 11,053 scan flops in all. In the 1.50 GHz grade
+group 0 also holds 690 in every chain, and group 3 is spread by the same rule
+from chains of the same lengths in revision A. Its description gives the
+lengths.
+
+=====  =========  ========  ==================  ==============  =============
+group  clock      chains    flops per chain     flops in group  off a quarter
+=====  =========  ========  ==================  ==============  =============
+0      clk_scan0  0 to 3    690, 690, 690, 690  2,760           -0.1%
+1      clk_scan1  4 to 7    712, 712, 712, 711  2,847           +3.0%
+2      clk_scan2  8 to 11   672, 671, 671, 671  2,685           -2.8%
+3      clk_scan3  12 to 15  690, 690, 691, 690  2,761           -0.1%
+=====  =========  ========  ==================  ==============  =============
+
+The longest chain is still 712 flops, so a full load still takes 712 shift
+cycles.
+
+``make signoff`` and ``make release`` now run revision A's flow to its routed
+layout and then revision B's ECO, sign-off, own checks and release. Revision
+A's own sign-off and release are ``make signoff-revision-a`` and
+``make release-revision-a``. The figures of these notes are revision A's, and
+revision B's come from its own release run on its layouts.
 
 Outline and layers
 ------------------
@@ -558,11 +632,12 @@ and the outside has 4 ns, half the period, on both. No constraints cover a
 capture cycle (``scan_mode`` 1, ``scan_en`` 0), and the sign-off did not
 time one.
 
-There are 16 chains with 11,014 scan flops. Chains ``4g`` to ``4g+3`` run from
-``scan_in[4g+c]`` to ``scan_out[4g+c]`` on ``clk_scan[g]``. The register
-port's 506 flops head chain 0, followed by a lockup latch
-(``scan_lockup_0``) before the first core flop. Our shift simulation
-passed data through all 16 chains on the final netlist.
+In revision A there are 16 chains with 11,014 scan flops. Chains ``4g`` to
+``4g+3`` run from ``scan_in[4g+c]`` to ``scan_out[4g+c]`` on
+``clk_scan[g]``. The register port's 506 flops head chain 0, followed by a
+lockup latch (``scan_lockup_0``) before the first core flop. Our shift
+simulation passed data through all 16 chains on revision A's final netlist.
+Revision B's chains are given in `Revisions`_.
 
 =====  =========  =====  ========  ==================  ==============  =============
 group  clock      rises  chains    flops per chain     flops in group  off a quarter
@@ -580,9 +655,10 @@ Scan chain description
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``mre.scan_chains.txt`` is written by the placement stage when it stitches
-the chains, and the sign-off checks that the committed copy equals the built
-one. Lines starting with ``#`` are comments. Each chain starts with a line
-of nine fields, separated by spaces:
+the chains, and revision B's ``mre_revb.scan_chains.txt`` by the ECO script.
+The sign-off checks that the committed copy equals the built one. Lines
+starting with ``#`` are comments. Each chain starts with a line of nine
+fields, separated by spaces:
 
 ============  ===============  ===================================================
 field         example          meaning
@@ -622,10 +698,10 @@ the interface description, section Registers, gives in full:
 
 BIST overwrites the samples and clears all word counts and started bits.
 The front end must capture the rereads again before the next START. Our
-BIST run on the final netlist ended with STATUS 0x00001012 (DONE, BIST_PASS
-and LAST_BIST) and BIST_FAIL 0 after 14.7 us. A chip-level simulation must
-use the project's macro models (``tb/macros/``), because the kit's models
-OR the write data into the old word, which fails March C-.
+BIST run on revision A's final netlist ended with STATUS 0x00001012 (DONE,
+BIST_PASS and LAST_BIST) and BIST_FAIL 0 after 14.7 us. A chip-level
+simulation must use the project's macro models (``tb/macros/``), because the
+kit's models OR the write data into the old word, which fails March C-.
 
 Power
 -----
@@ -698,9 +774,13 @@ at (267.354, 19.71), and on VSS at the parameter macro of read 2, at
 Hand-off files
 --------------
 
-``make handoff`` builds the views from the routed layout into
+``make handoff`` builds revision A's views from the routed layout into
 ``build/mre/handoff/``, and ``make handoff GRADE=fast`` those of the 1.50 GHz
-grade into ``build/mre_fast/handoff/`` (see `Speed grades`_).
+grade into ``build/mre_fast/handoff/`` (see `Speed grades`_). Revision B's
+views have the same names and are built by ``make release`` into
+``build/mre_revb/handoff/`` and ``build/mre_fast_revb/handoff/``, where the
+scan chain description is ``mre_revb.scan_chains.txt`` or
+``mre_fast_revb.scan_chains.txt`` (see `Revisions`_).
 
 .. list-table::
    :header-rows: 1
@@ -794,8 +874,8 @@ carry, for that reason.
 Known weaknesses
 ----------------
 
-No check fails on the layout of either grade. These are the weaknesses that
-we know of.
+No check fails on revision A's layout of either grade in release 1.2. These
+are the weaknesses that we know of.
 
 - Seven faults seeded into the RTL survive the testbench. None of them shows
   at the ports in a simulation without delays.

@@ -16,6 +16,11 @@ ports are given in the interface description (doc/interface.rst). This document
 fixes the arithmetic, the sequencing, the resets, the clock-domain crossings,
 the test structures and the physical plan.
 
+Release 1.2 is revision A. Revision B, release 1.3, adds one result register,
+ERASED, and the revision field of ID by a functional ECO on each grade's
+routed layout (see `Revision B`_). Everything else in this document holds for
+both revisions.
+
 Sizing parameter
 ----------------
 
@@ -261,6 +266,32 @@ The run ends when word 6,143 has left on the merged stream. The sequencer then
 holds the masked-segment report and the cycle count, and raises its done
 level.
 
+Erasure count
+~~~~~~~~~~~~~
+
+Revision B counts the erasure flags (bit 7 of each byte of ``mrg_data``) of
+the merged words taken in a run, for the ERASED register. A word counts at
+the edge where ``mrg_valid`` and ``mrg_ready`` are both high, so a word that
+is offered and held back counts once, when it is taken. The sequencer's
+capture-flag clear, one cycle long when an accepted START leaves the drain for
+pass 1, clears the counter before any word of the run is merged. BIST does not
+clear it. The counter has no reset, like the cycle count, because the register
+port copies it only at the end of a START, which has cleared it first.
+
+A run takes at most 6,144 words of six flags each, 6 x 6,144 = 36,864 in all.
+Fifteen bits hold only 32,767, so the counter is 16 bits wide, and ERASED bits
+31:16 read 0. A START after BIST reaches the full 36,864.
+
+The counter registers the six flags and the take of each word and adds their
+count (0 to 6) at the next edge. The sequencer also sees the last take one
+edge late, through the FIFO's registered pop, so the last add lands at the
+edge at which done rises, as the cycle count's last carry does. The register
+port copies the count with COUNT, CAPTURE, MASKED, SEGMAP and CYCLES at one
+``clk_cfg`` edge on the synchronized done level, at least two ``clk_cfg``
+cycles after that edge, so the copy never sees the count in motion. A core
+reset during a run leaves the previous copy, and a register port reset returns
+the copy to 0 with every other register.
+
 Pipeline
 ~~~~~~~~
 
@@ -377,15 +408,19 @@ reset drops ``req``.
 Results
 ~~~~~~~
 
-Counts, capture flags, masked-segment counts and map, the cycle count and the
-BIST fail bits are written in the core only while a command runs, and held
-after it. The register port copies them on the done level's rise. Thresholds
-and ``N`` are copied by the core when it accepts a START.
+Counts, capture flags, masked-segment counts and map, the cycle count, the
+erasure count of revision B and the BIST fail bits are written in the core
+only while a command runs, and held after it. The register port copies them on
+the done level's rise. Thresholds and ``N`` are copied by the core when it
+accepts a START.
 
 Every crossing of a single bit (``req``, ``ack``, done, each reset level) goes
 through ``mre_sync``, two flops. Each crossing path has a ``set_max_delay`` of
 one destination period with ``set_false_path -hold``. The held words are
-qualified by these synchronizers.
+qualified by these synchronizers. The sign-off configuration names the
+qualified sources one by one, so the erasure count has an entry of its own in
+revision B's configurations only, since a name that matches nothing would fail
+revision A's.
 
 Clocks and modes
 ----------------
@@ -422,7 +457,8 @@ sit per unit and group clock: estimator and median, correction and merge,
 BIST, capture. A gate's enable is the unit's activity, its domain's reset, or
 any word, divider step or write still in the unit's pipeline. The sequencer,
 the credits, the FIFO, the reset distribution, the handshakes and the BIST
-select of the macro inputs are never gated.
+select of the macro inputs are never gated, and neither is the erasure counter
+of revision B.
 
 Test
 ----
@@ -438,7 +474,8 @@ chains ``4g`` to ``4g+3`` on ``clk_scan[g]``, from ``scan_in[4g+c]`` to
 and the chains of a group differ by at most one flop. The register port's
 flops head one group-0 chain, followed by a lockup latch before the first core
 flop. The scan ports stand in the RTL, with ``scan_out`` tied low until the
-chains are stitched.
+chains are stitched. Revision B's new flops join these chains as given in
+`Revision B`_.
 
 The functional constraints drop the path from the register port's clock
 into the lockup latch. It is a false path inside that clock only because
@@ -574,7 +611,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c22cba2. A later change to rtl/ needs a reason
-from a report, a review or a failing test, given in its commit.
+from a report, a review or a failing test, given in its commit. Revision B
+leaves rtl/ as it is and carries its change as a patch in eco/.
 
 Speed grades
 ------------
@@ -591,6 +629,9 @@ grade     core clock          settings file            sign-off configuration
 standard  1.40 GHz, 714 ps    flow/grade_standard.tcl  signoff/mre.toml
 fast      1.50 GHz, 666 ps    flow/grade_fast.tcl      signoff/mre_fast.toml
 ========  ==================  =======================  ============================
+
+Revision B of each grade has a sign-off configuration of its own,
+``signoff/mre_revb.toml`` and ``signoff/mre_fast_revb.toml``.
 
 The period of each grade is the rate rounded down to a whole picosecond
 (714.3 ps and 666.7 ps), so that each grade runs at least at its rate. Every
@@ -612,3 +653,94 @@ period. Because the end of a run meets the register port's clock at a phase
 that the period sets, every bench run also passes at ten pairs of core period
 (0.625 to 0.800 ns) and ``clk_cfg`` offset (``make bench-phases``).
 
+Revision B
+----------
+
+Revision B adds the ERASED register (address 0x07) and sets ID bits 7:4 to 1,
+so that ID reads 0x4D524515 at ``READS`` = 5. After a repaired sector the
+drive's firmware chooses between erasure decoding and more rereads, and that
+needs the number of erased samples. No register of revision A gives it,
+because MASKED counts segments per read and SEGMAP marks a segment masked in
+any read, not in all of them. What ERASED counts is given in `Erasure count`_.
+
+The change is made as a functional ECO on each grade's released routed
+database. Revision A's RTL, testbench, constraints and flow scripts stay as
+released, so make still rebuilds revision A's layouts from them. The RTL change
+(``eco/rtl.patch``) and the testbench change (``eco/tb.patch``) are patches
+that make applies to copies in the revision B build folder. The patched RTL is
+synthesized only as the reference for equivalence and for the names of the
+new registers, and is never placed.
+
+Logic
+~~~~~
+
+Revision B adds 39 flops and their logic:
+
+- The erasure counter, 23 flops (six flags, the take and the 16-bit count),
+  stands beside the output register at the east end of the logic strip, with
+  its adder and the clear at START.
+- The copy, 16 flops, stands in the register port at the south centre, beside
+  the other result copies. It loads on their copy condition and clears on the
+  register port's reset.
+- The read-out is an OR term on the D input of the ``cfg_rdata`` flops. The
+  base read mux gives 0 at address 0x07 and in ID bit 4, so a read of 0x07
+  ORs the copy into bits 15:0 and a read of ID sets bit 4. The read flops and
+  their load stay as they are.
+
+Clocking
+~~~~~~~~
+
+The 23 counter flops hang on an ungated leaf of the output FIFO's group-3
+tree, and never behind a unit clock gate. The leaves nearest the output
+register can be those of read 4's slice or of lane 5, which are also group 3
+but gated off outside their pass. On such a leaf the gate closes about eight
+edges after the last read address, while the last word is taken at edge 17 at
+the earliest, so the adds of the last words would be lost. The clear at START
+would meet a closed gate as well. The ECO script therefore traces each new
+flop's clock net back to its clock mux and stops if it meets any cell other
+than a buffer or an inverter. The 16 copy flops hang on the register port's
+tree, traced the same way to its mux. A leaf takes at most four new flops, to
+keep its slew.
+
+Scan chains
+~~~~~~~~~~~
+
+The new flops are scan flops. Register port flops may stand only at the head
+of chain 0, ahead of its lockup latch, so the copy flops join the register
+port's run there, which grows from 506 to 522 flops. That alone would make
+chain 0 702 flops long against 686 in chains 1 to 3. Chain 0 therefore hands
+its last twelve core flops to the ends of chains 1 to 3, four each, by
+rewiring without moving a cell, and every group-0 chain holds 690. The 23
+counter flops join the group-3 chains after the chain flop nearest them,
+spread so that the group's chains differ by at most one flop. Every group stays
+within 5% of a quarter of the 11,053 scan flops. The ECO script writes the
+chain description again from revision A's, in the same format.
+
+ECO
+~~~
+
+The ECO script (``flow/eco_erased.tcl``) runs on the grade's routed revision A
+database and writes revision B's into its own folder. Both grades run the same
+script. It:
+
+- removes the filler cells and adds the new cells at points near their loads,
+  the registers under the names that synthesis gives them in the patched RTL,
+  so that equivalence pairs them;
+- legalizes with every base cell locked, so only the new cells take free
+  sites;
+- attaches the clock pins and scan enables and stitches the chains as above;
+- repairs setup and hold with every base cell and every untouched base net
+  held, so that only new cells and the nets that the ECO touched change;
+- routes the new and changed nets, places filler cells again, and writes the
+  database, DEF, netlist, SPEF and chain description, from which make streams
+  the GDS.
+
+No base cell is moved or removed. Each grade's sign-off configuration of
+revision B holds the grade's own limits, and a frozen comparison against the
+grade's revision A layout keeps the ports, pins, pin order, outline and
+placement. Its goals allow no moved or removed cell and at most 500 added
+cells, twice the 250 planned at most. Filler cells carry no signal pin, so the
+comparison leaves them out. The reference for equivalence is the synthesized
+patched RTL. Every target of the block holds for revision B as for revision A,
+and the project's own checks, the shift simulation through every chain and the
+BIST on the netlist run on revision B's layouts as well.
