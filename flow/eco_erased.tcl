@@ -110,17 +110,26 @@ proc flop_output {name} {
   return [$pin getNet]
 }
 
-# The internal net behind a port's buffer.
+# The internal net behind a port's buffers: the input buffer and any hold buffer ahead of it.
 proc port_net {port} {
   global block
   set net [[$block findBTerm $port] getNet]
-  set driver [driver_of $net]
-  if {$driver ne ""} { return [[lindex [[$driver getInst] getITerms] 0] getNet] }
-  foreach iterm [$net getITerms] {
-    set buffer [$iterm getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} { return [[$buffer findITerm Y] getNet] }
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} { break }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} { break }
+    set net [[$buffer findITerm Y] getNet]
   }
-  error "eco: no buffer on port $port"
+  if {$depth == 0} { error "eco: no buffer on port $port" }
+  return $net
+}
+
+# A buffer beside a base net's driver, so that the base net gains one pin and no wire.
+proc tap {net name} {
+  set copy [new_net $name]
+  gate BUFx2 $name [centre [[driver_of $net] getInst]] Y $copy A $net
+  return $copy
 }
 
 proc buffer_input {port} {
@@ -149,8 +158,11 @@ proc new_flop {name label anchor d_net} {
   return $inst
 }
 
+# The take gate stands at the driver of mrg_valid, and mrg_ready reaches it through a buffer
+# beside the input buffer, so that neither port path gains a long wire.
+set valid [buffer_input mrg_valid]
 set take [new_net eco_merged_taken]
-gate AND2x2 eco_take $core_anchor Y $take A [buffer_input mrg_valid] B [port_net mrg_ready]
+gate AND2x2 eco_take [centre [[driver_of $valid] getInst]] Y $take A $valid B [tap [port_net mrg_ready] eco_ready]
 set taken [new_flop [register_name u_erasure_count.taken*] eco_taken $core_anchor $take]
 lappend flops_core $taken
 set taken_n [[$taken findITerm QN] getNet]
@@ -250,7 +262,7 @@ for {set bit 3} {$bit < 16} {incr bit} {
 }
 
 # Clear at START: the sequencer's flags_clear flop, whose QN is the inverted clear.
-set clear_n [flop_output [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] { plain_name $inst }] {u_sequencer.flags_clear*}] 0]]
+set clear_n [tap [flop_output [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] { plain_name $inst }] {u_sequencer.flags_clear*}] 0]] eco_clear_n]
 for {set bit 0} {$bit < 16} {incr bit} {
   set flop [find_inst [register_name "u_erasure_count.count\\\[$bit\\\]*"]]
   gate AND2x2 eco_count_next_$bit $core_anchor Y [[$flop findITerm D] getNet] A [lindex $sums $bit] B $clear_n
@@ -464,6 +476,12 @@ proc chain_end {port} {
 proc move_chain_end {port net} {
   lassign [chain_end $port] kind object
   if {$kind eq "pin"} {
+    set net [scan_feed $net [centre [$object getInst]]]
+  } else {
+    set box [$object getBBox]
+    set net [scan_feed $net [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  if {$kind eq "pin"} {
     set buffer [$object getInst]
     set held [$buffer isDoNotTouch]
     $buffer setDoNotTouch 0
@@ -473,7 +491,24 @@ proc move_chain_end {port net} {
   if {$kind eq "pin"} { $buffer setDoNotTouch $held }
 }
 
+# LONG SCAN LINKS
+# A link that the ECO draws from a base flop to a chain position more than 30 um away gets a
+# buffer beside that flop. The base net then keeps a short load, and the long net is a new one,
+# which repair may buffer.
+set link_buffers 0
+proc scan_feed {net sink} {
+  global base_nets link_buffers dbu
+  if {![dict exists $base_nets [$net getName]]} { return $net }
+  set from [centre [[driver_of $net] getInst]]
+  if {[distance $from $sink] < 30 * $dbu} { return $net }
+  incr link_buffers
+  set feed [new_net eco_scan_link_$link_buffers]
+  gate BUFx2 eco_scan_link_$link_buffers $from Y $feed A $net
+  return $feed
+}
+
 proc link {net flops} {
+  set net [scan_feed $net [centre [find_inst [lindex $flops 0]]]]
   foreach flop $flops {
     set si [[find_inst $flop] findITerm SI]
     if {[$si getNet] ne "NULL"} { $si disconnect }
@@ -621,7 +656,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Base cells stay locked through the repair too, since placing a new buffer may otherwise push a
+# neighbour by a site.
 global_route -start_incremental
+lock_base
 repair_design
 repair_timing -setup -skip_cell_moves -skip_placing_again
 set hold_start [dict create]
@@ -631,7 +669,6 @@ set hold_added {}
 foreach inst [$block getInsts] {
   if {![dict exists $hold_start [$inst getName]]} { lappend hold_added [$inst getName] }
 }
-lock_base
 detailed_placement
 unlock_base
 
@@ -656,15 +693,19 @@ report_worst_slack -min -digits 1
 # ROUTING AND FILL
 foreach net [$block getNets] { if {[$net isDoNotTouch]} { $net setDoNotTouch 0 } }
 foreach inst [$block getInsts] { if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 } }
+# Base cells stay locked through routing as well, so that no step of the ECO can move one.
 filler_placement $fill_cells
 global_connect
+lock_base
 detailed_route -output_drc $eco_dir/eco_drc.rpt -verbose 1
+unlock_base
 check_antennas -report_file $eco_dir/eco_antenna.rpt
 
 # REPORT
 set finish [snapshot]
 set counts [dict create added 0 resized 0 moved 0 removed 0 fill_added 0 fill_removed 0]
 set added_by_master [dict create]
+set moved_cells {}
 dict for {name entry} $finish {
   set master [lindex $entry 0]
   if {[dict exists $start $name]} {
@@ -672,7 +713,10 @@ dict for {name entry} $finish {
     if {[lindex $before 0] ne $master} {
       dict incr counts [expr {[is_fill $master] ? "fill_changed" : "resized"}]
     }
-    if {[lrange $before 1 end] ne [lrange $entry 1 end]} { dict incr counts moved }
+    if {[lrange $before 1 end] ne [lrange $entry 1 end]} {
+      dict incr counts moved
+      lappend moved_cells "$name [lrange $before 1 end] to [lrange $entry 1 end]"
+    }
   } elseif {[is_fill $master]} {
     dict incr counts fill_added
   } else {
@@ -693,6 +737,7 @@ puts $report "cells removed [dict get $counts removed]"
 puts $report "filler cells removed [dict get $counts fill_removed], added [dict get $counts fill_added], changed [expr {[dict exists $counts fill_changed] ? [dict get $counts fill_changed] : 0}]"
 puts $report "nets rerouted [dict size $rerouted] (new [llength $new_nets])"
 foreach master [lsort [dict keys $added_by_master]] { puts $report "  $master [dict get $added_by_master $master]" }
+foreach line $moved_cells { puts $report "moved: $line" }
 close $report
 puts [read [set file [open $eco_dir/eco_report.txt]]]
 close $file
