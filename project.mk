@@ -66,11 +66,13 @@ test-check-route:
 # Both grades run their bench at their own period and their flow through detailed routing, with
 # the early sign-off, the floorplan check and the equivalence proof. Coverage and mutants do not
 # depend on the period, so they run once. The bench also runs at every pair of the pair file.
-# Revision B then runs its bench and its ECO on each grade's routed layout.
+# Revision B runs its bench at every pair too, and its bench and ECO on each grade's routed layout.
 ci: tools-check model-test
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci$(GRADE_SUFFIX)
 	$(MAKE) GRADE=fast bench
 	$(MAKE) bench-phases test-bench-phases
+	$(MAKE) revb-sources
+	$(MAKE) $(REVB_SETTINGS) bench-phases test-bench-phases
 	$(MAKE) ci-flow
 	$(MAKE) GRADE=fast ci-flow
 	$(MAKE) ci-revision-b
