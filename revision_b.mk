@@ -177,9 +177,19 @@ release-revision-b:
 	$(if $(GRADE_SUFFIX),,$(MAKE) $(REVB_SETTINGS) bench-phases test-bench-phases)
 	$(MAKE) test-check-floorplan test-check-route
 	$(MAKE) $(REVB_SETTINGS) test-own-checks test-check-handoff test-check-lef-compare LEF_REFERENCE=$(REVB_BUILD)/handoff/mre.lef
+	$(if $(GRADE_SUFFIX),$(MAKE) revb-lef-compare-grades)
 	$(MAKE) test-check-revision-a
 	$(MAKE) check-revision-a || $(MAKE) signoff-revision-a
 	$(REVB_SIGNOFF) --release --out build/signoff_release$(GRADE_SUFFIX)_revb
+
+# ABSTRACTS OF TWO GRADES
+# A faster grade's revision B abstract against the standard grade's, whose release runs beside it
+# and writes its views first, so this waits for them for up to 20 minutes.
+.PHONY: revb-lef-compare-grades
+revb-lef-compare-grades:
+	@for wait in $$(seq 40); do test -f build/mre_revb/handoff/mre.lef && break; sleep 30; done
+	$(MAKE) $(REVB_SETTINGS) HANDOFF_CHECK=build/handoff_check_grades_revb check-lef-compare \
+	  LEF_REFERENCE=build/mre_revb/handoff/mre.lef LEF_OTHER=$(REVB_BUILD)/handoff/mre.lef
 
 # CONTINUOUS INTEGRATION
 # After the grade's revision A flow: revision B's bench on the patched RTL, the ECO through
