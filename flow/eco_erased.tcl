@@ -459,16 +459,19 @@ proc scan_net {name} {
   return [[$flop findITerm QN] getNet]
 }
 
-# The pin or port that takes a chain's last bit: the output buffer of scan_out or the port itself.
+# The pin or port that takes a chain's last bit: the input of the first buffer on the way to
+# scan_out, or the port itself. The flow may have put more than one buffer there.
 proc chain_end {port} {
   global block
   set bterm [$block findBTerm $port]
-  set net [$bterm getNet]
-  set driver [driver_of $net]
-  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return [list pin [[$driver getInst] findITerm A]]
+  set driver [driver_of [$bterm getNet]]
+  set pin ""
+  while {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set pin [[$driver getInst] findITerm A]
+    set driver [driver_of [$pin getNet]]
   }
-  return [list port $bterm]
+  if {$pin eq ""} { return [list port $bterm] }
+  return [list pin $pin]
 }
 
 # The output buffers are held against repair since the floorplan, so the hold is lifted for the
