@@ -440,9 +440,11 @@ attach_scan_enable $flops_copy {u_regs.*_copy*}
 
 # SCAN CHAINS
 # Revision A's description gives each chain's order. The copy flops join the register port's
-# run at the head of chain 0, ahead of its lockup latch; chain 0 then gives its last twelve core
-# flops to the ends of chains 1 to 3, four each, and every group-0 chain holds 690. The core
-# flops go into the group-3 chains, after the chain flop nearest them, shortest chains first.
+# run at the head of chain 0, ahead of its lockup latch; chain 0 then gives twelve core flops
+# from its end to the ends of chains 1 to 3, four each, and every group-0 chain holds 690. The
+# core flops go into the group-3 chains, after the chain flop nearest them, shortest chains
+# first. Every chain keeps its last flop, so the wiring from there to scan_out, which the flow
+# buffered and timed against the port's budget, stays as it is.
 set chains [dict create]
 set description [open $build_dir/scan_chains.txt]
 foreach line [split [read $description] \n] {
@@ -457,41 +459,6 @@ close $description
 proc scan_net {name} {
   set flop [find_inst $name]
   return [[$flop findITerm QN] getNet]
-}
-
-# The pin or port that takes a chain's last bit: the input of the first buffer on the way to
-# scan_out, or the port itself. The flow may have put more than one buffer there.
-proc chain_end {port} {
-  global block
-  set bterm [$block findBTerm $port]
-  set driver [driver_of [$bterm getNet]]
-  set pin ""
-  while {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set pin [[$driver getInst] findITerm A]
-    set driver [driver_of [$pin getNet]]
-  }
-  if {$pin eq ""} { return [list port $bterm] }
-  return [list pin $pin]
-}
-
-# The output buffers are held against repair since the floorplan, so the hold is lifted for the
-# rewiring alone.
-proc move_chain_end {port net} {
-  lassign [chain_end $port] kind object
-  if {$kind eq "pin"} {
-    set net [scan_feed $net [centre [$object getInst]]]
-  } else {
-    set box [$object getBBox]
-    set net [scan_feed $net [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  }
-  if {$kind eq "pin"} {
-    set buffer [$object getInst]
-    set held [$buffer isDoNotTouch]
-    $buffer setDoNotTouch 0
-  }
-  $object disconnect
-  $object connect $net
-  if {$kind eq "pin"} { $buffer setDoNotTouch $held }
 }
 
 # LONG SCAN LINKS
@@ -510,15 +477,36 @@ proc scan_feed {net sink} {
   return $feed
 }
 
+# A scan input may sit behind hold buffers that serve it alone. The link then enters at the first
+# of them, so that they keep their load and the link its hold margin.
+proc connect_scan_input {si net} {
+  set pin $si
+  while {[$pin getNet] ne "NULL" && [llength [[$pin getNet] getITerms]] == 2} {
+    set driver [driver_of [$pin getNet]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set pin [[$driver getInst] findITerm A]
+  }
+  set net [scan_feed $net [centre [$pin getInst]]]
+  set held [[$pin getInst] isDoNotTouch]
+  [$pin getInst] setDoNotTouch 0
+  if {[$pin getNet] ne "NULL"} { $pin disconnect }
+  $pin connect $net
+  [$pin getInst] setDoNotTouch $held
+}
+
 proc link {net flops} {
-  set net [scan_feed $net [centre [find_inst [lindex $flops 0]]]]
   foreach flop $flops {
-    set si [[find_inst $flop] findITerm SI]
-    if {[$si getNet] ne "NULL"} { $si disconnect }
-    $si connect $net
+    connect_scan_input [[find_inst $flop] findITerm SI] $net
     set net [scan_net $flop]
   }
   return $net
+}
+
+# Puts flops between a chain's flop at position after and the next one, which stays in the chain.
+proc insert_after {flops after part} {
+  set net [link [scan_net [lindex $flops $after]] $part]
+  connect_scan_input [[find_inst [lindex $flops [expr {$after + 1}]]] findITerm SI] $net
+  return [linsert $flops [expr {$after + 1}] {*}$part]
 }
 
 proc order_from {start flops} {
@@ -546,25 +534,22 @@ set head_end [dict get $chain0 lockup]
 set head_last [lindex [dict get $chain0 flops] $head_end]
 set copy_names [order_from [centre [find_inst $head_last]] [lmap flop $flops_copy { plain_name $flop }]]
 set lockup [find_inst scan_lockup_0]
-set lockup_d [$lockup findITerm D]
-$lockup_d disconnect
-$lockup_d connect [link [scan_net $head_last] $copy_names]
+connect_scan_input [$lockup findITerm D] [link [scan_net $head_last] $copy_names]
 set members [dict get $chain0 flops]
 set members [linsert $members [expr {$head_end + 1}] {*}$copy_names]
 dict set chain0 lockup [expr {$head_end + [llength $copy_names]}]
 
-# Group 0: chain 0's tail to chains 1 to 3.
-set tail [lrange $members end-11 end]
-set members [lrange $members 0 end-12]
-move_chain_end [dict get $chain0 scan_out] [scan_net [lindex $members end]]
+# Group 0: twelve flops from chain 0's end to chains 1 to 3.
+set tail [lrange $members end-12 end-1]
+set members [lreplace $members end-12 end-1]
+connect_scan_input [[find_inst [lindex $members end]] findITerm SI] [scan_net [lindex $members end-1]]
 dict set chain0 flops $members
 dict set chains 0 $chain0
 foreach chain {1 2 3} {
   set part [lrange $tail [expr {4 * ($chain - 1)}] [expr {4 * $chain - 1}]]
   set entry [dict get $chains $chain]
-  set last [scan_net [lindex [dict get $entry flops] end]]
-  move_chain_end [dict get $entry scan_out] [link $last $part]
-  dict set entry flops [concat [dict get $entry flops] $part]
+  set flops [dict get $entry flops]
+  dict set entry flops [insert_after $flops [expr {[llength $flops] - 2}] $part]
   dict set chains $chain $entry
 }
 
@@ -604,15 +589,8 @@ foreach chain $group3 {
   }
   set part [lrange [order_from [centre [find_inst [lindex $flops $after]]] $remaining] 0 [expr {$count - 1}]]
   set remaining [lrange [order_from [centre [find_inst [lindex $flops $after]]] $remaining] $count end]
-  set net [link [scan_net [lindex $flops $after]] $part]
-  if {$after == [llength $flops] - 1} {
-    move_chain_end [dict get $entry scan_out] $net
-  } else {
-    set si [[find_inst [lindex $flops [expr {$after + 1}]]] findITerm SI]
-    $si disconnect
-    $si connect $net
-  }
-  dict set entry flops [linsert $flops [expr {$after + 1}] {*}$part]
+  set after [expr {min($after, [llength $flops] - 2)}]
+  dict set entry flops [insert_after $flops $after $part]
   dict set chains $chain $entry
 }
 if {[llength $remaining]} { error "eco: [llength $remaining] core flops left out of the chains" }

@@ -31,3 +31,35 @@ mre_fast,setup_slack_ns,0.015769
 mre_fast,synth_cells,58240
 mre_fast,timed_endpoints,46289
 mre_fast,wire_length_um,507100
+mre_fast_revb,bench_merge_end_ns,28786
+mre_fast_revb,bench_merge_start_ns,24696
+mre_fast_revb,bench_sector_cycles,12346
+mre_fast_revb,cell_area_um2,9858.59
+mre_fast_revb,core_area_um2,34183.5
+mre_fast_revb,die_area_um2,100714
+mre_fast_revb,excepted_endpoints,1639
+mre_fast_revb,exceptions,14
+mre_fast_revb,hold_slack_ns,0.003122
+mre_fast_revb,max_delays_ns,13.666
+mre_fast_revb,period_ns,0.666
+mre_fast_revb,power_mw,176.869
+mre_fast_revb,setup_slack_ns,0.015836
+mre_fast_revb,synth_cells,59694
+mre_fast_revb,timed_endpoints,46445
+mre_fast_revb,wire_length_um,516172
+mre_revb,bench_merge_end_ns,30854
+mre_revb,bench_merge_start_ns,26469
+mre_revb,bench_sector_cycles,12346
+mre_revb,cell_area_um2,9748.14
+mre_revb,core_area_um2,34183.5
+mre_revb,die_area_um2,100714
+mre_revb,excepted_endpoints,1639
+mre_revb,exceptions,14
+mre_revb,hold_slack_ns,0.006152
+mre_revb,max_delays_ns,13.714
+mre_revb,period_ns,0.714
+mre_revb,power_mw,164.307
+mre_revb,setup_slack_ns,0.02735
+mre_revb,synth_cells,58192
+mre_revb,timed_endpoints,46445
+mre_revb,wire_length_um,504607
