@@ -16,7 +16,7 @@ REVB_SIGNOFF := signoff run -j $(SIGNOFF_CORES) signoff/$(REVB_TARGET).toml
 REVB_SETTINGS := CHECK_BUILD=$(REVB_BUILD) CHECKS=$(REVB_CHECKS) CHECK_RTL=$(REVB_BUILD)/rtl \
   SIGNOFF_IR=build/signoff_full$(GRADE_SUFFIX)_revb/ir FLOW_BUILD=$(REVB_BUILD) \
   HANDOFF_CHECK=build/handoff_check$(GRADE_SUFFIX)_revb HANDOFF_SCAN_CHAINS=views/$(REVB_TARGET).scan_chains.txt \
-  BENCH_PHASES=build/bench_phases_revb BENCH_DESIGN=$(REVB_DESIGN)
+  BENCH_PHASES=build/bench_phases_revb BENCH_DESIGN=$(REVB_DESIGN) BENCH_PAIRS=tests/cases/bench_phases_revb.txt
 
 .PHONY: revb-sources revb-synth revb-eco revb-gds revb-report revb-check-route revb-equiv revb-bench \
   revb-description revb-scan-description signoff-revision-b release-revision-b ci-revision-b
