@@ -244,8 +244,8 @@ hold, so their outcome is in the run record of release 1.3.
        long against 686 in chains 1 to 3, a spread of 16 where a group allows
        one. The new core flops are in group 3 and cannot even it out.
      - medium
-     - Chain 0 hands its last twelve core flops to the ends of chains 1 to 3,
-       four each, by rewiring, so every group-0 chain holds 690. The counter
+     - Chain 0 hands twelve core flops from its end to chains 1 to 3, four
+       each, by rewiring, so every group-0 chain holds 690. The counter
        flops are spread over the group-3 chains to within one flop.
      - The own scan check (``scripts/check_scan.tcl``) and the shift
        simulation through every chain, on both grades' revision B layouts.

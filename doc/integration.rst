@@ -180,12 +180,11 @@ Three things change for integration:
 
 The register port's run at the head of chain 0 takes the 16 copy flops of
 ERASED and grows to 522 flops, so the lockup latch now follows position 521.
-Chain 0 gives its last twelve core flops to chains 1 to 3, and the 23 counter
-flops join the chains of group 3. The lengths below are those of the
-1.40 GHz grade's ECO run, with 11,053 scan flops in all. In the 1.50 GHz grade
-group 0 also holds 690 in every chain, and group 3 is spread by the same rule
-from chains of the same lengths in revision A. Its description gives the
-lengths.
+Chain 0 gives the twelve core flops before its last one to chains 1 to 3,
+four each just ahead of their last flop, and the 23 counter flops join the
+chains of group 3. Every chain keeps its last flop, so the wiring from there to
+``scan_out`` is revision A's. The lengths below, with 11,053 scan flops in all,
+are the same in both grades.
 
 =====  =========  ========  ==================  ==============  =============
 group  clock      chains    flops per chain     flops in group  off a quarter

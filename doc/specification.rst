@@ -709,8 +709,12 @@ The new flops are scan flops. Register port flops may stand only at the head
 of chain 0, ahead of its lockup latch, so the copy flops join the register
 port's run there, which grows from 506 to 522 flops. That alone would make
 chain 0 702 flops long against 686 in chains 1 to 3. Chain 0 therefore hands
-its last twelve core flops to the ends of chains 1 to 3, four each, by
-rewiring without moving a cell, and every group-0 chain holds 690. The 23
+the twelve core flops before its last one to chains 1 to 3, four each just
+ahead of their last flop, by rewiring without moving a cell, and every
+group-0 chain holds 690. Every chain keeps its last flop, so the wiring from it
+to ``scan_out``, which the flow buffered and timed against the port budget,
+stays as it was. A new scan link longer than 30 um that starts at a base flop
+starts at a new buffer beside that flop, so the base net keeps a short load. The 23
 counter flops join the group-3 chains after the chain flop nearest them,
 spread so that the group's chains differ by at most one flop. Every group stays
 within 5% of a quarter of the 11,053 scan flops. The ECO script writes the
