@@ -140,13 +140,24 @@ test-check-xprop:
 	@$(call EXPECT_FAILURE,$(CHECKS)/bad/xprop/xprop.log)
 
 # SHIFT-MODE IR DROP
+# The timer's VCD reader takes a line that starts with # for a time, so a real value whose
+# identifier code begins with # stops it (the bench's PERIOD got #!$ in one netlist). No cell
+# sees the bench's real variables, so the activity that the drop check reads leaves them out.
+SHIFT_CELL_ACTIVITY := $(CHECKS)/shift_cells.vcd
+
+define cell_activity
+	awk '/^[ \t]*\$$var real / { next } /^r/ { next } { print }' $(SHIFT_ACTIVITY) > $(SHIFT_CELL_ACTIVITY)
+endef
+
 check-shift-ir: check-shift-sim $(PARASITIC_FILES)
-	CHECK_DEF=$(CHECKED_DEF) CHECK_PARASITICS="$(PARASITICS)" CHECK_ACTIVITY=$(SHIFT_ACTIVITY) \
+	$(cell_activity)
+	CHECK_DEF=$(CHECKED_DEF) CHECK_PARASITICS="$(PARASITICS)" CHECK_ACTIVITY=$(SHIFT_CELL_ACTIVITY) \
 	  CHECK_POWER_SOURCES=$(POWER_SOURCES) CHECK_OUTPUT=$(CHECKS)/shift_ir \
 	  $(RUN_CHECK) $(CHECKS)/shift_ir.log $(CHECK_OPENROAD) scripts/check_shift_ir.tcl
 
 test-check-shift-ir: check-shift-sim $(PARASITIC_FILES)
-	! CHECK_DEF=$(CHECKED_DEF) CHECK_PARASITICS="$(PARASITICS)" CHECK_ACTIVITY=$(SHIFT_ACTIVITY) \
+	$(cell_activity)
+	! CHECK_DEF=$(CHECKED_DEF) CHECK_PARASITICS="$(PARASITICS)" CHECK_ACTIVITY=$(SHIFT_CELL_ACTIVITY) \
 	  CHECK_POWER_SOURCES=tests/cases/shift_ir_bad/power_sources.toml CHECK_OUTPUT=$(CHECKS)/bad/shift_ir \
 	  $(RUN_CHECK) $(CHECKS)/bad/shift_ir.log $(CHECK_OPENROAD) scripts/check_shift_ir.tcl
 	@$(call EXPECT_FAILURE,$(CHECKS)/bad/shift_ir.log)
