@@ -10,8 +10,8 @@ specification, and the test or run that covers it. The result column gives the
 outcome in release 1.2, commit f33871a (runs/16), which ran every covering test
 and check again for both grades, and a row says so where a test was not run.
 Where a result gives two figures, they are those of the 1.40 GHz and the
-1.50 GHz grade. R21 to R24 concern revision B, which release 1.2 does not
-hold, so their outcome is in the run record of release 1.3.
+1.50 GHz grade. R21 to R24 concern revision B, and their outcome is that of
+release 1.3, commit 885e827 (runs/18).
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,9 @@ hold, so their outcome is in the run record of release 1.3.
        flops are spread over the group-3 chains to within one flop.
      - The own scan check (``scripts/check_scan.tcl``) and the shift
        simulation through every chain, on both grades' revision B layouts.
-     - not part of release 1.2, see the run record of release 1.3
+     - pass: own scan check, 125 items in both grades, group 0 at 690 in
+       every chain and group 3 at 690, 690, 691, 690; shift simulation
+       through every chain, 16 items in both grades (runs/18)
    * - R22
      - The clock leaves nearest the output register can be those of read 4's
        slice or lane 5, both group 3 and gated off outside their pass. On such
@@ -266,7 +268,9 @@ hold, so their outcome is in the run record of release 1.3.
        STARTs in a row, START after BIST, and ``mrg_ready`` low over the last
        words, in the gate-level simulation of sign-off's bench on both
        grades' revision B netlists.
-     - not part of release 1.2, see the run record of release 1.3
+     - pass: every new counter flop traced to a group-3 FIFO leaf with no
+       gate, both grades; sign-off's gate-level bench on both revision B
+       netlists, 24 of 24 (runs/18)
    * - R23
      - The results' qualified crossing names its sources one by one, so the
        16 paths from the new counter into the copy flops are unlisted and the
@@ -277,7 +281,8 @@ hold, so their outcome is in the run record of release 1.3.
        revision B configurations only.
      - The crossings check of both revision B sign-off runs, with revision A's
        configuration unchanged.
-     - not part of release 1.2, see the run record of release 1.3
+     - pass: crossings 9 of 9 in both revision B sign-off runs; revision A's
+       configuration unchanged (runs/18)
    * - R24
      - The plan had a register port reset keep the previous ERASED copy, while
        that reset returns every other register, CYCLES included, to its
@@ -288,4 +293,5 @@ hold, so their outcome is in the run record of release 1.3.
        Only a core reset keeps the previous copy.
      - The register port reset runs of the revision B testbench, which read
        ERASED after the reset.
-     - not part of release 1.2, see the run record of release 1.3
+     - pass: bench resets on the patched RTL and on both revision B
+       netlists (runs/18)
