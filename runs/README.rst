@@ -26,10 +26,25 @@ run    grade  commit    stage reached        WNS (ps)    TNS (ps)  hold      ove
 13     1.40   3d124dc   GDS, sign-off        +27.4       0         +6.1      0         0      9,712      14_scan_clock_entry
 14     1.50   3d124dc   GDS, sign-off        +15.8       0         +3.9      0         0      9,823      14_scan_clock_entry
 15     1.40   f33871a   make release         +27.4       0         +6.1      0         0      9,712      13_end_of_run, 15_handoff_sdc,
-                                                                                                       16_release_1_2
+                                                                                                         16_release_1_2
 16     1.50   f33871a   make release         +15.8       0         +3.9      0         0      9,823      13_end_of_run, 15_handoff_sdc,
-                                                                                                       16_release_1_2
+                                                                                                         16_release_1_2
+17     1.40   d05db8d   revision B: ECO,     +27.4       0         +6.2      0         0      9,747      17_eco_revision_b (run 1, electrical
+                        sign-off                                                                         failed)
+18     1.50   d05db8d   revision B: ECO,     +10.9       0         +3.4      0         0      9,858      17_eco_revision_b (run 1, electrical
+                        sign-off                                                                         failed)
+19     1.40   2129e08   revision B: ECO,     +27.4       0         +6.2      0         0      9,748      17_eco_revision_b (run 2, own cell
+                        sign-off, own                                                                    check failed)
+20     1.50   2129e08   revision B: ECO,     +15.8       0         +3.1      0         0      9,859      17_eco_revision_b (run 2, own cell
+                        sign-off, own                                                                    check failed)
+21     1.40   885e827   revision B:          +27.4       0         +6.1      0         0      9,748      18_release_1_3
+                        make release
+22     1.50   885e827   revision B:          +15.8       0         +4.3      0         0      9,859      18_release_1_3
+                        make release
 =====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
+
+Runs 17 to 22 are revision B, built by the ECO on the grade's routed layout
+of release 1.2; the area is that of the whole revision B layout.
 
 The grade is the core clock in GHz: 1.40 (714 ps) or 1.50 (666 ps).
 
