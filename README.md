@@ -9,10 +9,19 @@ samples with erasure flags for the detector. It is built in ASAP7 in two
 speed grades, a 1.40 GHz and a 1.50 GHz core clock, with 20 SRAM macros at
 `READS` = 5 and staggered scan shift in four groups.
 
-![routed layout of the 1.40 GHz grade](doc/layout.png)
+Release 1.3 is revision B. It adds one result register, ERASED (0x07), which
+counts the erased samples of the last repaired sector, and the revision field
+of ID (bits 7:4 = 1), by a functional ECO on each grade's routed layout of
+release 1.2, which is revision A. Revision A's RTL, testbench and flow stay as
+released, and make still rebuilds its layouts byte for byte. Revision B's RTL
+and testbench changes are patches in [eco/](eco/), and the ECO is the script
+[flow/eco_erased.tcl](flow/eco_erased.tcl).
 
-The routed layout of the 1.50 GHz grade is [doc/layout_fast.png](doc/layout_fast.png): the
-same outline, macros and pins, with its own placement.
+![routed layout of the 1.40 GHz grade, revision B](doc/layout.png)
+
+The routed layout of the 1.50 GHz grade's revision B is
+[doc/layout_fast.png](doc/layout_fast.png): the same outline, macros and pins,
+with its own placement.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for the
@@ -22,28 +31,30 @@ findings with the tests that cover them are in
 
 ## Targets
 
-Every figure below comes from `make release` and `make release GRADE=fast`
-in one clean clone of commit f33871a (release 1.2,
-[runs/16_release_1_2.rst](runs/16_release_1_2.rst)), the first for the
+Every figure below is revision B's and comes from `make release` and
+`make release GRADE=fast` in one clean clone of commit 885e827 (release 1.3,
+[runs/18_release_1_3.rst](runs/18_release_1_3.rst)), the first for the
 1.40 GHz grade and the second for the 1.50 GHz grade. "sign-off" is the
-sign-off command's run of that grade in it; "own" is the project's own check
-of the same layout (`make own-checks`). Figures marked (est.) rest on the SRAM
+sign-off command's run of that grade's revision B in it; "own" is the
+project's own check of the same layout. Figures marked (est.) rest on the SRAM
 macros' typical-only timing and power view, which the constraints derate by
-10% instead of 5% (the specification, section Macro timing model).
+10% instead of 5% (the specification, section Macro timing model). Revision
+A's figures are those of release 1.2 ([runs/16_release_1_2.rst](runs/16_release_1_2.rst)),
+whose layouts the release rebuilt unchanged.
 
 | target | limit | 1.40 GHz (714 ps) | 1.50 GHz (666 ps) | from |
 | --- | --- | --- | --- | --- |
-| setup at SS, 5% OCV, 21 ps | >= 0 | +27.4 ps (func), +804.7 ps (shift) | +15.8 ps (func), +819.5 ps (shift) | sign-off |
-| hold at SS and FF, 8 ps | >= 0 | +6.1 ps (func and shift, FF) | +8.4 ps (func, FF), +3.9 ps (shift, FF) | sign-off |
+| setup at SS, 5% OCV, 21 ps | >= 0 | +27.4 ps (func), +795.0 ps (shift) | +15.8 ps (func), +815.9 ps (shift) | sign-off |
+| hold at SS and FF, 8 ps | >= 0 | +6.1 ps (func and shift, FF) | +8.4 ps (func, FF), +4.3 ps (shift, FF) | sign-off |
 | port budgets (250 ps sample, 285 ps merged, 2.5 ns register port, 4 ns scan) | met | met | met | sign-off |
-| insertion delay of every clock, every corner | <= 380 ps | 319.9 ps (SS func), 335.0 ps (SS shift, clk_scan0), 195.3 ps (FF func); est., the latest sink is a macro clock pin | 325.5 ps (SS func), 343.3 ps (SS shift, clk_scan0), 198.0 ps (FF func); est., the latest sink is a macro clock pin | own |
-| clock skew, every corner | <= 60 ps | 31.1 ps (SS func), 29.7 ps (SS shift) | 29.6 ps (SS func), 29.6 ps (SS shift) | own |
-| clock-pin slew at TT | <= 60 ps | 25.4 ps | 23.7 ps | sign-off |
+| insertion delay of every clock, every corner | <= 380 ps | 319.9 ps (SS func), 334.9 ps (SS shift, clk_scan0), 195.2 ps (FF func); est., the latest sink is a macro clock pin | 325.6 ps (SS func), 344.3 ps (SS shift, clk_scan0), 198.1 ps (FF func); est., the latest sink is a macro clock pin | own |
+| clock skew, every corner | <= 60 ps | 31.0 ps (SS func), 29.6 ps (SS shift) | 29.4 ps (SS func), 29.6 ps (SS shift) | own |
+| clock-pin slew at TT | <= 60 ps | 27.0 ps | 27.5 ps | sign-off |
 | clock-tree slew at every tree pin, every corner | <= 50 ps | 41.8 ps | 43.2 ps | own |
-| SLVT share of cells | <= 25% | 8.4% | 4.9% | own |
+| SLVT share of cells | <= 25% | 8.4% | 4.8% | own |
 | hold buffers, both modes | < 7% of cell area | 2.27% | 2.55% | own |
-| scan chains | 16, groups within 5% | 16; -0.3, +3.4, -2.5, -0.6% | 16; -0.3, +3.4, -2.5, -0.6% | own |
-| static drop, func workload | <= 2.4% | 1.59% (est.) | 1.71% (est.) | sign-off |
+| scan chains | 16, groups within 5%, chains of a group within one flop | 16; -0.1, +3.0, -2.8, -0.1%; 690/690/690/690 in group 0 | the same | own |
+| static drop, func workload | <= 2.4% | 1.60% (est.) | 1.71% (est.) | sign-off |
 | static drop, shift | <= 2.4% | 0.25% | 0.22% | own |
 | merge latency | <= 18 cycles | 16 cycles | 16 cycles | own |
 | sector time | <= 12,799 cycles | 12,346 cycles (8.81 us) | 12,346 cycles (8.22 us) | sign-off (bench) |
@@ -51,35 +62,56 @@ macros' typical-only timing and power view, which the constraints derate by
 | routing layers | signals M1-M7, supply M8-M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | sign-off |
 | DRC, LVS, router | clean | 0 violations | 0 violations | sign-off |
 | cell outputs that drive nothing | none | 0 | 0 | own |
-| testbench, 12 runs | pass | 12 of 12 | 12 of 12 | sign-off |
-| testbench at ten pairs of core period and clk_cfg offset | pass | 120 of 120 runs, and the end of a run in all eight eighths of the clk_cfg cycle (on the RTL, for both grades) | the same run | own (`make bench-phases`) |
+| testbench, 12 runs | pass | 12 of 12 on the RTL and the netlist | 12 of 12 on the RTL and the netlist | sign-off |
+| testbench at ten pairs of core period and clk_cfg offset | pass | 120 of 120 runs on each revision's RTL, and the end of the registers run in all eight eighths of the clk_cfg cycle (revision B with its own pair file) | the same run | own (`make bench-phases`) |
 | coverage | 90% lines and branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | sign-off |
-| cells | about 80,000 | 58,371 synthesized, 64,057 placed | 58,240 synthesized, 64,524 placed | sign-off |
-| power at the workload | | 164.2 mW, of which 127.6 mW macros (est.) | 176.8 mW, of which 136.7 mW macros (est.) | sign-off |
+| cells | about 80,000 | 58,192 synthesized (patched RTL, the equivalence reference), 64,302 placed | 59,694 synthesized (patched RTL), 64,773 placed | sign-off |
+| power at the workload | | 164.3 mW, of which 127.6 mW macros (est.) | 176.9 mW, of which 136.7 mW macros (est.) | sign-off |
+| ECO: cells moved, removed | 0 | 0 moved, 0 removed, 0 resized | 0 moved, 0 removed, 0 resized | sign-off (frozen, goal) |
+| ECO: cells added | <= 500 | 245 (39 registers, 6 hold cells) | 249 (39 registers, 6 hold cells) | sign-off (goal); the ECO's report |
+| ECO: nets routed again | | 347 (sign-off); 318, 201 of them new (the ECO) | 352 (sign-off); 324, 200 of them new (the ECO) | sign-off (frozen); the ECO's report |
+| ECO: setup and hold before and after | | setup +27.4 to +27.4 ps, hold +6.1 to +6.1 ps | setup +15.8 to +15.8 ps, hold (shift, FF) +3.9 to +4.3 ps | sign-off of release 1.2 and of this release |
 
 ## Status
 
-Release 1.2 (commit f33871a) has two speed grades of the same RTL, outline
-and pins, and **both are signed off**. In one clean clone, `make release`
-gave **SIGNOFF PASS** from `make signoff` (31 checks passed, lock, faults,
-goals and record among them) and **SIGNOFF PASS** (31 passed) from `signoff run --release` on
-the same build for the 1.40 GHz grade, and `make release GRADE=fast` gave
-**SIGNOFF PASS** (31 passed) and **SIGNOFF PASS** (31 passed) from `signoff run --release` for the 1.50 GHz grade. Every
-one of the project's own checks passes in both grades, and so does every
-hand-off view's check. tb/pending holds only the locked row. What the
-release did not run is listed under Release 1.2 below.
+Release 1.3 (commit 885e827) is revision B of both speed grades, and **both are signed off**. In one
+clean clone, `make release` gave **SIGNOFF PASS, 32 passed** from `make signoff` (lock, frozen,
+goals, faults, crossings and record among them) and **SIGNOFF PASS, 32 passed** from
+`signoff run --release` for the 1.40 GHz grade's revision B, and
+`make release GRADE=fast` gave **SIGNOFF PASS, 32 passed** and **SIGNOFF PASS, 32 passed** for the 1.50 GHz
+grade's. Every one of the project's own checks passes on both revision B
+layouts, and so does every hand-off view's check; revision B's abstract
+equals revision A's in each grade. tb/pending holds only the locked row.
 
-The RTL is frozen at commit c22cba2 and did not change for release 1.2. The
-die (388.152 x 259.470 um), the core, the macro places and the 209 signal
-pin places of release 1.0 ([views/mre.pins](views/mre.pins)) are fixed, so a
-chip wired to release 1.0 takes either grade in the same place. The layouts
-of both grades changed in their clock tree, so the figures above replace
-those of release 1.1. The design is one flat level, so there is no hierarchy
-to time flat.
+Revision A (release 1.2) stays released: both grades' DEF and GDS rebuilt in
+the same clone equal release 1.2's, so its SIGNOFF PASS of release 1.2 stands
+and its sign-off was not run again. What the release did not run is listed
+under Release 1.3 below.
+
+The RTL of revision A is frozen at commit c22cba2 and did not change; revision
+B's is revision A's with [eco/rtl.patch](eco/rtl.patch). The die
+(388.152 x 259.470 um), the core, the macro places and the 209 signal pin
+places of release 1.0 ([views/mre.pins](views/mre.pins)) are fixed, so a chip
+wired to release 1.0 takes either grade and either revision in the same
+place. The design is one flat level, so there is no hierarchy to time flat.
 
 Closed:
 
+- Revision B in both grades: ERASED and ID's revision field in the interface
+  and specification; the RTL patch (a counter on the output FIFO's ungated
+  clock, its copy in the register port, the read-out); a testbench patch
+  written from the interface alone, which checks ERASED in every run that
+  checks results, in the end-of-run window, with `mrg_ready` low over the last
+  words, two STARTs after BIST and both resets, with two deliberate faults that
+  fail it; the ECO on each grade's released routed layout with no base cell
+  moved, resized or removed, its netlist proved equal to the patched RTL; the
+  scan plan of the review (every group-0 chain 690, group 3 within one flop);
+  revision B's own sign-off configurations with a frozen table, the ECO's goals
+  and the counter's crossing entry
+  ([runs/17_eco_revision_b.rst](runs/17_eco_revision_b.rst)).
+- Revision A is rebuilt byte for byte: the release checks that its DEF and GDS
+  are release 1.2's (`make check-revision-a`), and otherwise signs it off again.
 - Specification, interface, reference model and generated cases; RTL of every
   unit at full size; self-checking testbench of 12 runs; coverage and
   mutants as in the table.
@@ -118,12 +150,25 @@ Closed:
   take the reference register that sign-off takes
   ([runs/15_handoff_sdc.rst](runs/15_handoff_sdc.rst)).
 - CI (`.ci/run` in a clean clone with an empty HOME) carries both grades
-  through detailed routing and runs the bench at its ten phases; it passed in
-  14 minutes at commit a4da1db, beside the release run, and in 12 minutes at
-  commit 006aef4.
+  through detailed routing, runs revision B's bench and ECO on both grades
+  with the equivalence proof against the patched RTL, and runs the bench of
+  both revisions at their ten phases; it passed in 17.5 minutes at commit
+  9148651 (the later commits change only the own shift drop check, which CI does not run, and documents).
 
 Open (these are weaknesses we list; no check fails):
 
+- Revision B's testbench: a counter that is not cleared at START is caught
+  only where the run before had erasures (test=bist and test=stalls); the
+  model's ERASED counts the flags of the words that the bench already checks,
+  so it is no independent model of the counter; ERASED bits 31:16 are checked
+  only at reset and in the register sweep; test=handshake has no ERASED check.
+- The ECO holds every base cell during its repair, although the plan allows
+  base cells to be resized; none needed it. Filler cells are laid again
+  wherever new cells went, and sign-off's frozen check leaves fillers out.
+- The figures in runs/signoff.csv for revision B were recorded on the layouts
+  of commit 2129e08; the release's layouts differ from those in the scan
+  wiring of a few chains ([runs/17_eco_revision_b.rst](runs/17_eco_revision_b.rst)),
+  and the record check held them within its 2%.
 - Functional setup at SS is +15.8 ps in the 1.50 GHz grade and +27.4 ps in
   the 1.40 GHz grade, 8.9 and 10.5 ps less than in release 1.1. The clock
   tree stage's repair took another course after the scan clock change
@@ -140,15 +185,15 @@ Open (these are weaknesses we list; no check fails):
   ([runs/13_end_of_run.rst](runs/13_end_of_run.rst)).
 - Seven mutants survive that no port test can show in a zero-delay
   simulation ([runs/04_mutants.rst](runs/04_mutants.rst)).
-- Sign-off's own equivalence of the netlist with the RTL rests 143 (1.40 GHz)
-  and 150 (1.50 GHz) of its 34,210 compare points on random cycles rather
-  than a proof (a note of its rtl check in the release run), where our own
-  equivalence job proves the routed netlist.
+- Sign-off's own equivalence of revision B's netlist with the patched RTL
+  rests 143 of 34,327 (1.40 GHz) and 153 of 34,327 (1.50 GHz) compare points on
+  random cycles rather than a proof (a note of its rtl check in the release
+  run), where our own equivalence job proves the routed netlist.
 - The equivalence job leaves glitches on clocks and resets unchecked
   (control_rule off, needed for six clocks), and two seeded faults far from
   the ports ended undecided rather than failing with a trace.
-- The placed cell count, 64,057 (58,371 synthesized), is
-  below the planned 80,000 at the top of the sizing range. No logic was
+- The placed cell count, 64,302 in revision B of the 1.40 GHz grade,
+  is below the planned 80,000 at the top of the sizing range. No logic was
   added to reach it.
 - The SRAM macros have a typical view only, so every macro figure is an
   estimate, and the GDS holds them as empty cells for the chip's merge.
@@ -161,6 +206,42 @@ Open (these are weaknesses we list; no check fails):
   behind the gates as sign-off does.
 - Sign-off's utilisation_pct reads 182.7 because it counts only the rows
   outside the macro area. No limit judges it.
+
+## Release 1.3
+
+Release 1.3 is commit 885e827. In one clean clone with nothing built,
+`make release` and `make release GRADE=fast` ran side by side at four threads
+each for the flow ([runs/18_release_1_3.rst](runs/18_release_1_3.rst)). Each
+built revision A of its grade from synthesis to GDS, checked that its DEF and
+GDS are release 1.2's (`make check-revision-a`, the GDS with its write dates
+read as zero), ran the ECO of revision B, the sign-off command and every own
+check on revision B's layout, the hand-off views of both revisions and their
+check, the comparison of revision B's abstract with revision A's, every own
+check's bad case, and `signoff run --release` on revision B. The 1.40 GHz run
+also ran the bench at its ten phases on both revisions with their bad cases,
+and the 1.50 GHz run compared its revision B abstract with the 1.40 GHz
+grade's.
+
+| grade | revision A | revision B `make signoff` | revision B `signoff run --release` | released |
+| --- | --- | --- | --- | --- |
+| 1.40 GHz | DEF and GDS equal release 1.2's; 1.2 verdict stands | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | yes |
+| 1.50 GHz | DEF and GDS equal release 1.2's; 1.2 verdict stands | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | yes |
+
+The 1.40 GHz run ended with exit 0 after 2:03:43 (h:mm:ss) and the 1.50 GHz run with exit 0 after 2:04:27, side by side on a shared machine.
+
+| deliverable | where | from |
+| --- | --- | --- |
+| GDS, abstract LEF, Liberty (func and shift at SS, TT, FF), timing and LVS netlists, SPEF (maximum and minimum RC), stand-alone SDC per mode and corner, of revision B | build/mre_revb/handoff/ (1.40 GHz), build/mre_fast_revb/handoff/ (1.50 GHz) | `make release [GRADE=fast]`; checked as `make check-handoff` checks revision A's |
+| revision B's scan chain descriptions | [views/mre_revb.scan_chains.txt](views/mre_revb.scan_chains.txt), [views/mre_fast_revb.scan_chains.txt](views/mre_fast_revb.scan_chains.txt) | the ECO; sign-off's rebuilt check holds each copy equal |
+| revision A's views | build/mre/handoff/, build/mre_fast/handoff/ | `make handoff [GRADE=fast]`, as in release 1.2 |
+| pin places of both grades | [views/mre.pins](views/mre.pins) | release 1.0's layout, `make pin-places` |
+| integration notes | [doc/integration.rst](doc/integration.rst), section Revisions | |
+
+Not run for the release: revision A's sign-off (its layouts are release
+1.2's, so its 1.2 verdict stands), a chip-level LVS with the macros filled
+in, timing of the hand-off models against the flat netlist at TT and FF
+(compared at SS), the closure report of revision B, and the equivalence
+job's seeded faults (run once, recorded in [tools/README.rst](tools/README.rst)).
 
 ## Release 1.2
 
@@ -218,13 +299,22 @@ test command:
 - for each grade, the flow at full size through detailed routing, the
   floorplan check and its failing bad case, `signoff run --early` on the
   placed DEF, the routed-flow gate and its failing bad case, and the
-  equivalence of the last netlist with the RTL.
+  equivalence of the last netlist with the RTL;
+- revision B: its testbench on the patched RTL at each pair of
+  tests/cases/bench_phases_revb.txt with its bad case, and for each grade its
+  bench at the grade's period (`signoff run signoff/mre_revb.toml --only
+  lock,design,bench`), the ECO on the grade's routed layout with the
+  routed-flow gate, and the equivalence of the ECO's netlist with the patched
+  RTL.
 
-`make signoff` runs the whole flow, the full sign-off and the project's own
-checks. `make release` adds the hand-off views and their check, the drop
-maps, the closure report and the release bars. Each takes `GRADE=fast` for
-the 1.50 GHz grade, whose release also compares its abstract with the
-1.40 GHz grade's, so that grade's views must be built by then.
+`make signoff` builds revision A to GDS, then revision B by its ECO, and runs
+the full sign-off and the project's own checks on revision B. `make release`
+adds the check that revision A is release 1.2's, the hand-off views and their
+check, the abstract comparisons and the release bars. Each takes `GRADE=fast`
+for the 1.50 GHz grade, whose release also compares its revision B abstract
+with the 1.40 GHz grade's, and waits up to 20 minutes for those views.
+Revision A's own targets stay: `make signoff-revision-a` and
+`make release-revision-a` sign off and release it as release 1.2 did.
 
 ## Tools
 
@@ -243,10 +333,11 @@ the 1.50 GHz grade, whose release also compares its abstract with the
 | tb/ | the top-level testbench, the macro models, the project's own benches and the testbench's pending list |
 | model/ | the reference model and the generator of tests/cases/ |
 | constraints/ | SDC by mode, in ps and fF, with the core period from the grade |
-| designs/ | the 1.50 GHz grade's design description for sign-off, generated from design.json |
-| flow/ | the grade settings, floorplan, grid, placement, clock tree, routing, report and hand-off scripts |
+| designs/ | the design descriptions for sign-off of the 1.50 GHz grade and of revision B, generated from design.json |
+| eco/ | revision B's RTL and testbench changes, as patches that make applies to copies |
+| flow/ | the grade settings, floorplan, grid, placement, clock tree, routing, ECO, report and hand-off scripts |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configuration of each grade, the locked limits and the pending list |
-| views/ | the pin places and the scan chain description of each grade |
+| signoff/ | the sign-off configuration of each grade and revision, the locked limits and the pending list |
+| views/ | the pin places, the scan chain description of each grade and revision, and revision A's released layout digests |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the tools |
