@@ -7,6 +7,12 @@ THREADS := 4
 # stands in the grade's settings file, which the constraints read as well.
 GRADE ?= standard
 export GRADE
+
+# THREE-READ DERIVATIVE
+# READS=3 selects mre3, whose rules stand in mre3.mk and run the rules below in a tree of its own.
+ifeq ($(READS)$(MRE3_TREE_RUN),3)
+include mre3.mk
+else
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 $(if $(wildcard $(GRADE_SETTINGS)),,$(error no settings file $(GRADE_SETTINGS) for grade $(GRADE)))
 GRADE_SUFFIX := $(if $(filter standard,$(GRADE)),,_$(GRADE))
@@ -172,3 +178,4 @@ test-check-floorplan:
 include project.mk
 include scripts/checks.mk
 include revision_b.mk
+endif

@@ -1,0 +1,171 @@
+# THREE-READ DERIVATIVE
+# READS=3 on the make line selects mre3: the block at READS = 3 with revision B's function, built
+# from scratch in its own outline at the 1.40 GHz grade. Revisions A and B build from files that
+# stay as released, so the derivative is made in a tree of its own, build/mre3/tree:
+#   - rtl/ is revision A's RTL with eco/rtl.patch and then mre3/rtl.patch (top mre3, READS = 3,
+#     the scan group table for three reads);
+#   - tb/ is the testbench, its own benches and models with eco/tb.patch and then mre3/tb.patch
+#     (the case set at three reads, the top mre3); no check changes;
+#   - the make files, flow/, tools/, scripts/ and constraints/ are copies with mre3/flow.patch
+#     (the top's name in synthesis, equivalence and the hand-off views, and the floorplan check
+#     held to the derivative's macro places) and with mre3/settings.tcl in place of
+#     flow/settings.tcl;
+#   - build/, views/, tests/, signoff/, designs/, model/ and doc/ lead back to the repository's.
+# The block's own make rules then run in the tree with DESIGN=mre3. The sign-off command runs in
+# the repository, whose lock it checks, on signoff/mre3.toml.
+MRE3 := build/mre3
+MRE3_TREE := $(MRE3)/tree
+MRE3_CHECKS := build/checks_mre3
+MRE3_DESIGN := $(MRE3)/design.json
+MRE3_SIGNOFF := signoff run -j 7 signoff/mre3.toml
+MRE3_TREE_FILES := Makefile project.mk handoff.mk revision_b.mk mre3.mk \
+  $(sort $(wildcard flow/* tools/* scripts/* constraints/*))
+MRE3_SOURCES := $(sort $(wildcard rtl/*.v)) eco/rtl.patch eco/tb.patch mre3/rtl.patch mre3/tb.patch mre3/flow.patch tools/mre3.patch \
+  mre3/settings.tcl $(shell find tb -type f ! -name pending | LC_ALL=C sort)
+MRE3_LINKS := views tests signoff designs model doc
+MRE3_SETTINGS := MRE3_TREE_RUN=1 DESIGN=mre3 READS=3 GRADE=standard CHECKS=$(MRE3_CHECKS) \
+  SIGNOFF_IR=build/signoff_full_mre3/ir HANDOFF_CHECK=build/handoff_check_mre3 \
+  BENCH_PHASES=build/bench_phases_mre3 BENCH_DESIGN=$(MRE3_DESIGN) BENCH_PAIRS=tests/cases/bench_phases_mre3.txt
+MRE3_MAKE := $(MAKE) --no-print-directory -C $(MRE3_TREE) $(MRE3_SETTINGS)
+
+$(if $(filter standard,$(GRADE)),,$(error the three-read derivative mre3 has the 1.40 GHz grade alone; GRADE=$(GRADE) is not built))
+
+define content_stamp
+	@mkdir -p $(@D)/logs
+	@{ md5sum $(1); echo "$(2)"; } | cmp -s - $@ || { md5sum $(1); echo "$(2)"; } > $@
+endef
+
+.PHONY: FORCE mre3-tree
+.DELETE_ON_ERROR:
+
+# THE TREE
+# Made again only when the content of a file that it copies or patches changes.
+mre3-tree: $(MRE3_TREE)/Makefile $(MRE3_DESIGN)
+
+$(MRE3)/tree.stamp: FORCE
+	$(call content_stamp,$(MRE3_TREE_FILES) $(MRE3_SOURCES))
+
+$(MRE3_TREE)/Makefile: $(MRE3)/tree.stamp
+	rm -rf $(MRE3_TREE) $(MRE3)/rtl $(MRE3)/tb
+	mkdir -p $(MRE3_TREE) $(MRE3)/rtl
+	cp --parents $(MRE3_TREE_FILES) $(MRE3_TREE)/
+	patch -s -p1 -d $(MRE3_TREE) < mre3/flow.patch
+	patch -s -p1 -d $(MRE3_TREE) < tools/mre3.patch
+	cp mre3/settings.tcl $(MRE3_TREE)/flow/settings.tcl
+	cp $(sort $(wildcard rtl/*.v)) $(MRE3)/rtl/
+	patch -s -p1 -d $(MRE3) < eco/rtl.patch
+	patch -s -p1 -d $(MRE3) < mre3/rtl.patch
+	cp -r tb $(MRE3)/tb
+	patch -s -p1 -d $(MRE3) < eco/tb.patch
+	patch -s -p1 -d $(MRE3) < mre3/tb.patch
+	ln -s ../rtl $(MRE3_TREE)/rtl
+	ln -s ../tb $(MRE3_TREE)/tb
+	ln -s ../.. $(MRE3_TREE)/build
+	for link in $(MRE3_LINKS); do ln -s $(CURDIR)/$$link $(MRE3_TREE)/$$link; done
+	@test -f $@ && echo "mre3: tree made in $(MRE3_TREE)"
+
+# SIGN-OFF DESCRIPTION
+# designs/mre3.json is the committed copy, which sign-off's rebuilt check holds to this one.
+$(MRE3_DESIGN): design.json scripts/mre3_design.py $(MRE3_TREE)/Makefile
+	python3 scripts/mre3_design.py design.json mre3/settings.tcl $(MRE3) $@
+
+.PHONY: description cases
+description: $(MRE3_DESIGN)
+	cp $(MRE3_DESIGN) designs/mre3.json
+
+# THE CASE SET AT THREE READS
+cases:
+	python3 model/gen_cases.py --reads 3 --out tests/cases/reads3
+
+# THE BLOCK'S RULES IN THE TREE
+# Every stage of the flow, the own checks, the hand-off views and their checks run as the block's.
+MRE3_TREE_GOALS := synth floorplan place cts route eco gds report timing image final-image check-floorplan \
+  test-check-floorplan check-route test-check-route equiv \
+  $(addprefix check-,clocks cells scan shift-sim xprop shift-ir latency bist-netlist outline false-paths) \
+  handoff check-handoff test-check-handoff handoff-reports closure-report pin-places scan-description bumps \
+  doc-image ir-report
+.PHONY: $(MRE3_TREE_GOALS)
+$(MRE3_TREE_GOALS): mre3-tree
+	+$(MRE3_MAKE) $@
+
+# SIGN-OFF COMMAND
+# From the repository, since its lock check reads the repository's locked files.
+.PHONY: bench mutants coverage early signoff signoff-command bench-phases test-bench-phases release ci
+bench: mre3-tree
+	$(MRE3_SIGNOFF) --only lock,design,bench --out build/signoff_bench_mre3
+
+mutants: mre3-tree
+	$(MRE3_SIGNOFF) --only lock,design,bench,mutants --out build/signoff_mutants_mre3
+
+coverage: mre3-tree
+	$(MRE3_SIGNOFF) --only lock,design,bench,coverage --out build/signoff_coverage_mre3
+
+early: mre3-tree
+	+$(MRE3_MAKE) place
+	$(MRE3_SIGNOFF) --early $(MRE3)/place.def --out build/signoff_early_mre3
+
+# LAYOUT
+# The block's flow to GDS, and then always its timing ECO stage. The routing stage repairs hold on
+# global-route parasitics, which left a sample macro's write data 0.4 ps clear at FF in the flow's
+# timing and 0.04 fs short in sign-off's; the ECO repairs hold on extracted parasitics.
+.PHONY: layout
+layout: mre3-tree
+	+$(MRE3_MAKE) gds report
+	+$(MRE3_MAKE) eco gds report
+
+# The whole flow to GDS, the sign-off command, and the project's own checks on the layout.
+signoff: layout
+	$(MAKE) READS=3 signoff-command
+	$(MAKE) READS=3 own-checks
+
+signoff-command: mre3-tree
+	$(MRE3_SIGNOFF) --out build/signoff_full_mre3
+
+# BENCH AT SEVERAL PHASES
+# On the derivative's RTL and testbench, with the block's script and a pair file of its own.
+bench-phases test-bench-phases: mre3-tree
+	+$(MRE3_MAKE) CHECK_RTL=build/mre3/rtl $@
+
+# OWN CHECKS
+# The block's own checks on the derivative's layout, in the tree, and the BIST fail map on its RTL.
+include mre3/bist_map.mk
+
+.PHONY: own-checks test-own-checks
+own-checks: mre3-tree
+	+$(MRE3_MAKE) own-checks
+	$(MAKE) READS=3 check-bist-map
+
+test-own-checks: mre3-tree
+	+$(MRE3_MAKE) test-own-checks
+	$(MAKE) READS=3 test-check-bist-map
+
+# RELEASED LAYOUTS
+# Revisions A and B of both grades are built from files that the derivative leaves as they are,
+# so their four layouts must come out as released in release 1.3.
+.PHONY: check-released-layouts
+check-released-layouts:
+	$(MAKE) READS=5 GRADE=standard layout-revision-a revb-gds
+	$(MAKE) READS=5 GRADE=fast layout-revision-a revb-gds
+	@mkdir -p build/released_layouts
+	$(RUN_CHECK) build/released_layouts/digests.log python3 scripts/layout_digest.py views/released_layouts.digests
+
+# RELEASE
+# The sign-off above, the floorplan and early checks, the hand-off views with their check and the
+# drop maps, the closure report, every own check's bad case, the bench at several phases on the
+# derivative's RTL, the released layouts of revisions A and B, and last the release bars.
+release: signoff
+	+$(MRE3_MAKE) check-floorplan handoff check-handoff handoff-reports closure-report
+	$(MAKE) READS=3 early
+	+$(MRE3_MAKE) test-check-floorplan test-check-route test-check-handoff
+	$(MAKE) READS=3 test-own-checks bench-phases test-bench-phases
+	$(MAKE) READS=3 check-released-layouts
+	$(MRE3_SIGNOFF) --release --out build/signoff_release_mre3
+
+# CONTINUOUS INTEGRATION
+# The bench on the derivative's RTL, its flow through detailed routing with the routed-flow gate,
+# and the equivalence proof of its routed netlist.
+ci: mre3-tree
+	$(MRE3_SIGNOFF) --only lock,design,bench --out build/signoff_ci_mre3
+	+$(MRE3_MAKE) synth floorplan place timing check-floorplan test-check-floorplan
+	$(MAKE) READS=3 layout
+	+$(MRE3_MAKE) check-route test-check-route equiv
