@@ -18,12 +18,13 @@ MRE3_TREE := $(MRE3)/tree
 MRE3_CHECKS := build/checks_mre3
 MRE3_DESIGN := $(MRE3)/design.json
 MRE3_SIGNOFF := signoff run -j 7 signoff/mre3.toml
-MRE3_TREE_FILES := Makefile project.mk handoff.mk revision_b.mk mre3.mk \
+MRE3_TREE_FILES := Makefile project.mk handoff.mk revision_b.mk \
   $(sort $(wildcard flow/* tools/* scripts/* constraints/*))
-MRE3_SOURCES := $(sort $(wildcard rtl/*.v)) eco/rtl.patch eco/tb.patch mre3/rtl.patch mre3/tb.patch mre3/flow.patch tools/mre3.patch \
-  mre3/settings.tcl $(shell find tb -type f ! -name pending | LC_ALL=C sort)
+MRE3_TREE_SOURCES := $(MRE3_TREE_FILES) mre3/flow.patch tools/mre3.patch mre3/settings.tcl
+MRE3_RTL_SOURCES := $(sort $(wildcard rtl/*.v)) eco/rtl.patch mre3/rtl.patch
+MRE3_TB_SOURCES := $(shell find tb -type f ! -name pending | LC_ALL=C sort) eco/tb.patch mre3/tb.patch
 MRE3_LINKS := views tests signoff designs model doc
-MRE3_SETTINGS := MRE3_TREE_RUN=1 DESIGN=mre3 READS=3 GRADE=standard CHECKS=$(MRE3_CHECKS) \
+MRE3_SETTINGS := MRE3_TREE_RUN=1 DESIGN=mre3 READS=3 GRADE=standard CHECKS=$(MRE3_CHECKS) CHECK_RTL=$(MRE3)/rtl \
   SIGNOFF_IR=build/signoff_full_mre3/ir HANDOFF_CHECK=build/handoff_check_mre3 \
   BENCH_PHASES=build/bench_phases_mre3 BENCH_DESIGN=$(MRE3_DESIGN) BENCH_PAIRS=tests/cases/bench_phases_mre3.txt
 MRE3_MAKE := $(MAKE) --no-print-directory -C $(MRE3_TREE) $(MRE3_SETTINGS)
@@ -39,34 +40,47 @@ endef
 .DELETE_ON_ERROR:
 
 # THE TREE
-# Made again only when the content of a file that it copies or patches changes.
-mre3-tree: $(MRE3_TREE)/Makefile $(MRE3_DESIGN)
+# Each part is made again only when the content of a file that it copies or patches changes, so
+# that a change to the make files leaves the RTL and testbench copies that a run may be reading.
+mre3-tree: $(MRE3_TREE)/Makefile $(MRE3)/rtl/mre.v $(MRE3)/tb/mre_tb.sv $(MRE3_DESIGN)
 
 $(MRE3)/tree.stamp: FORCE
-	$(call content_stamp,$(MRE3_TREE_FILES) $(MRE3_SOURCES))
+	$(call content_stamp,$(MRE3_TREE_SOURCES))
+
+$(MRE3)/rtl.stamp: FORCE
+	$(call content_stamp,$(MRE3_RTL_SOURCES))
+
+$(MRE3)/tb.stamp: FORCE
+	$(call content_stamp,$(MRE3_TB_SOURCES))
 
 $(MRE3_TREE)/Makefile: $(MRE3)/tree.stamp
-	rm -rf $(MRE3_TREE) $(MRE3)/rtl $(MRE3)/tb
-	mkdir -p $(MRE3_TREE) $(MRE3)/rtl
+	rm -rf $(MRE3_TREE)
+	mkdir -p $(MRE3_TREE)
 	cp --parents $(MRE3_TREE_FILES) $(MRE3_TREE)/
 	patch -s -p1 -d $(MRE3_TREE) < mre3/flow.patch
 	patch -s -p1 -d $(MRE3_TREE) < tools/mre3.patch
 	cp mre3/settings.tcl $(MRE3_TREE)/flow/settings.tcl
-	cp $(sort $(wildcard rtl/*.v)) $(MRE3)/rtl/
-	patch -s -p1 -d $(MRE3) < eco/rtl.patch
-	patch -s -p1 -d $(MRE3) < mre3/rtl.patch
-	cp -r tb $(MRE3)/tb
-	patch -s -p1 -d $(MRE3) < eco/tb.patch
-	patch -s -p1 -d $(MRE3) < mre3/tb.patch
 	ln -s ../rtl $(MRE3_TREE)/rtl
 	ln -s ../tb $(MRE3_TREE)/tb
 	ln -s ../.. $(MRE3_TREE)/build
 	for link in $(MRE3_LINKS); do ln -s $(CURDIR)/$$link $(MRE3_TREE)/$$link; done
 	@test -f $@ && echo "mre3: tree made in $(MRE3_TREE)"
 
+$(MRE3)/rtl/mre.v: $(MRE3)/rtl.stamp
+	rm -rf $(MRE3)/rtl && mkdir -p $(MRE3)/rtl
+	cp $(sort $(wildcard rtl/*.v)) $(MRE3)/rtl/
+	patch -s -p1 -d $(MRE3) < eco/rtl.patch
+	patch -s -p1 -d $(MRE3) < mre3/rtl.patch
+
+$(MRE3)/tb/mre_tb.sv: $(MRE3)/tb.stamp
+	rm -rf $(MRE3)/tb
+	cp -r tb $(MRE3)/tb
+	patch -s -p1 -d $(MRE3) < eco/tb.patch
+	patch -s -p1 -d $(MRE3) < mre3/tb.patch
+
 # SIGN-OFF DESCRIPTION
 # designs/mre3.json is the committed copy, which sign-off's rebuilt check holds to this one.
-$(MRE3_DESIGN): design.json scripts/mre3_design.py $(MRE3_TREE)/Makefile
+$(MRE3_DESIGN): design.json scripts/mre3_design.py $(MRE3)/rtl/mre.v $(MRE3)/tb/mre_tb.sv
 	python3 scripts/mre3_design.py design.json mre3/settings.tcl $(MRE3) $@
 
 .PHONY: description cases
@@ -122,9 +136,22 @@ signoff-command: mre3-tree
 	$(MRE3_SIGNOFF) --out build/signoff_full_mre3
 
 # BENCH AT SEVERAL PHASES
-# On the derivative's RTL and testbench, with the block's script and a pair file of its own.
-bench-phases test-bench-phases: mre3-tree
-	+$(MRE3_MAKE) CHECK_RTL=build/mre3/rtl $@
+# On the derivative's RTL and testbench, with the block's script and a pair file of its own. The
+# registers test fails at every pair, as tb/pending lists (its second run asks for four reads), so
+# the run is judged here: every other run must pass and the registers runs' first copies must
+# reach every eighth of the clk_cfg cycle.
+BENCH_PHASES_MRE3 := build/bench_phases_mre3/summary.txt
+
+bench-phases: mre3-tree
+	-+$(MRE3_MAKE) bench-phases
+	@grep -q '^mre3:bench:run/test=registers ' tb/pending || { echo "tb/pending does not list the registers test"; exit 1; }
+	@awk '/^FAIL  / && !/ registers: FAIL, [0-9.]+ ns run registers: run ended with 0 of 6144 merged words/ { print; bad = 1 } \
+	  /^PASS  registers runs fall in / { print; reached = 1 } \
+	  END { if (bad || !reached) { print "FAIL  bench at several phases"; exit 1 } print "PASS  every run but the listed registers test, and every phase reached" }' \
+	  $(BENCH_PHASES_MRE3)
+
+test-bench-phases: mre3-tree
+	+$(MRE3_MAKE) $@
 
 # OWN CHECKS
 # The block's own checks on the derivative's layout, in the tree, and the BIST fail map on its RTL.

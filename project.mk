@@ -67,6 +67,7 @@ test-check-route:
 # the early sign-off, the floorplan check and the equivalence proof. Coverage and mutants do not
 # depend on the period, so they run once. The bench also runs at every pair of the pair file.
 # Revision B runs its bench at every pair too, and its bench and ECO on each grade's routed layout.
+# The three-read derivative runs its bench, and its flow through detailed routing and equivalence.
 ci: tools-check model-test
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci$(GRADE_SUFFIX)
 	$(MAKE) GRADE=fast bench
@@ -77,6 +78,7 @@ ci: tools-check model-test
 	$(MAKE) GRADE=fast ci-flow
 	$(MAKE) ci-revision-b
 	$(MAKE) GRADE=fast ci-revision-b
+	$(MAKE) READS=3 ci
 
 ci-flow: synth floorplan place timing check-floorplan test-check-floorplan early route report check-route test-check-route equiv
 
