@@ -149,6 +149,33 @@ then:
 An accepted command ends with DONE, or with ABORTED if the core is reset first.
 BUSY falls at either. A COMMAND write with operation 0 or 3 changes nothing.
 
+At three reads
+--------------
+
+The derivative ``mre3`` is the block at READS = 3 with revision B's function,
+and its cell is named ``mre3``. Its ports, registers, timing and collisions are
+those of revision B at five reads, except for what belongs to reads 3 and 4:
+
+==================  ========================================================
+register or port    at three reads
+==================  ========================================================
+ID (0x00)           reads 0x4D524513, revision 1 and READS = 3
+COUNT_3, COUNT_4    read 0 (0x0B and 0x0C)
+MASKED_3, MASKED_4  read 0 (0x13 and 0x14)
+BIST_FAIL (0x05)    bits 8:0 sample macros, bit 3r+m for macro m of read r,
+                    bits 17:15 parameter macros, bit 15+r for read r, and
+                    bits 14:9 and 19:18 read 0
+CAPTURE (0x06)      bits 4:3 (started) and 12:11 (overflow) read 0
+COMMAND (0x01)      a START with N from 1 to 3 is accepted, and one with
+                    N = 0 or N from 4 to 7 is refused by the core (REFUSED)
+STATUS (0x02)       bits 10:8 hold N from 1 to 3
+``smp_read``        3 to 7 is a bad index, so the word is dropped and CAPTURE
+                    bit 16 is set
+==================  ========================================================
+
+A BIST tests the 12 macros, and BIST_PASS is set when none of their fail bits
+is set.
+
 Collisions
 ----------
 

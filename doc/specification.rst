@@ -631,7 +631,9 @@ fast      1.50 GHz, 666 ps    flow/grade_fast.tcl      signoff/mre_fast.toml
 ========  ==================  =======================  ============================
 
 Revision B of each grade has a sign-off configuration of its own,
-``signoff/mre_revb.toml`` and ``signoff/mre_fast_revb.toml``.
+``signoff/mre_revb.toml`` and ``signoff/mre_fast_revb.toml``. The derivative
+``mre3`` has the 1.40 GHz grade alone, with the sign-off configuration
+``signoff/mre3.toml`` (see `Derivative mre3`_).
 
 The period of each grade is the rate rounded down to a whole picosecond
 (714.3 ps and 666.7 ps), so that each grade runs at least at its rate. Every
@@ -748,3 +750,208 @@ comparison leaves them out. The reference for equivalence is the synthesized
 patched RTL. Every target of the block holds for revision B as for revision A,
 and the project's own checks, the shift simulation through every chain and the
 BIST on the netlist run on revision B's layouts as well.
+
+Derivative mre3
+---------------
+
+The derivative ``mre3`` is the block at ``READS`` = 3 with revision B's
+function, for drives whose retry budget keeps three rereads. It holds 12
+macros, nine ``fakeram7_2048x39`` and three ``fakeram7_256x32``, and is built
+from scratch in an outline of its own at the 1.40 GHz grade alone. Its sector
+time is that of the block, and ID reads 0x4D524513.
+
+Make selects the derivative with ``READS=3`` and builds it in ``build/mre3``.
+The RTL is revision A's with ``eco/rtl.patch`` and then ``mre3/rtl.patch``
+applied to a copy. The testbench takes ``eco/tb.patch`` and then
+``mre3/tb.patch``, which loads the case set in ``tests/cases/reads3`` and
+instantiates ``mre3``, and the own benches' copies instantiate ``mre3`` too.
+The flow runs the block's own scripts in a tree of its own, with
+``mre3/settings.tcl`` in place of the block's settings and ``mre3/flow.patch``
+for what the derivative changes in them. Revisions A and B build from files
+that stay as released, so their layouts still come out as released.
+
+The derivative's RTL patch changes only ``mre.v``. It names the top module
+``mre3``, sets the default of ``READS`` to 3, since the bench elaborates the
+top with its default parameters, and sets the scan group table for three
+reads. We put the name in the RTL rather than only in the hand-off views, so
+that every view from synthesis on carries it. The netlist, GDS, LEF and
+Liberty that are shipped are then the ones that the bench, equivalence and LVS
+checked, and a library can hold both blocks (the design review, finding R29).
+
+Registers at three reads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register fields of reads 3 and 4 read 0:
+
+- COUNT and MASKED of reads 3 and 4 (addresses 0x0B, 0x0C, 0x13 and 0x14);
+- BIST_FAIL bits 14:9 and 19:18, while bits 8:0 carry the sample macros (bit
+  ``3r+m`` for macro ``m`` of read ``r``) and bits 17:15 the parameter macros
+  (bit ``15+r``);
+- CAPTURE bits 4:3 (started) and 12:11 (overflow).
+
+A read index of 3 or more is a bad index, and a START needs ``N`` from 1 to
+3. Note that bit 16 of BIST_FAIL is read 1's parameter macro and can be set
+(the design review, finding R27). The interface description gives the
+register port's view in its section At three reads.
+
+Scan groups
+~~~~~~~~~~~
+
+Revision A's group table puts slices 1 and 2 in group 1 and slices 3 and 4
+in groups 2 and 3. At three reads slices 3 and 4 do not exist, and the groups
+would hold about 2,460, 2,760, 1,130 and 1,410 flops, where each must be
+within 5% of a quarter (the design review, finding R25). Stitching cannot
+mend that, because a chain stays in its group. The derivative's table is
+derived from the first synthesis at three reads, whose 7,782 flops include 25
+in synchronizers that stay unscanned, so 7,757 are scan flops and a quarter is
+1,939.25. Each unit's count includes its registered reset copy:
+
+===============================  ================  =====
+unit                             scan flops        group
+===============================  ================  =====
+register port                    474               0
+capture                          145               0
+slice 0                          1,279             0
+BIST                             60                0
+slice 1                          1,279             1
+lanes 0, 1 and 2                 219, 210 and 210  1
+slice 2                          1,279             2
+sequencer                        471               2
+lane 3                           210               2
+median                           308               3
+FIFO with the erasure count      1,193 (1,170+23)  3
+lanes 4 and 5                    210 each          3
+===============================  ================  =====
+
+A first estimate (group 1 with slice 1, the median and lanes 0 and 1, group 3
+with the FIFO, BIST and lanes 3 to 5) gave 1,898, 2,016, 1,960 and 1,883
+flops, which put group 1 at +4.0%, inside 5% but with little room. No
+assignment of the units is more even than 1.1%, and the table above is one of
+those that keep capture and slice 0 in group 0 and each slice in a group of
+its own. The placement stage
+stitches the chains as in the block, and chain 0 starts with the 474 register
+port flops and the lockup latch:
+
+=====  =====  ======  ======  ==================
+group  flops  offset  chains  flops per chain
+=====  =====  ======  ======  ==================
+0      1,958  +1.0%   0-3     489, 490, 490, 489
+1      1,918  -1.1%   4-7     480, 480, 479, 479
+2      1,960  +1.1%   8-11    490, 490, 490, 490
+3      1,921  -0.9%   12-15   481, 480, 480, 480
+=====  =====  ======  ======  ==================
+
+Latency and sector time
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pass-2 pipeline has the same stages at any ``READS``, so the merge
+latency is the 16 cycles of `Pipeline`_. Both passes still read one word of
+every read per cycle, and the bench at three reads (``make bench READS=3``)
+measured a sector of 12,346 cycles with ``mrg_ready`` held high, 8.81 us at
+714 ps.
+
+Size of mre3
+~~~~~~~~~~~~
+
+The first synthesis at three reads (``make synth READS=3``) gave 38,820
+cells, macros included, with the first estimate of the group table, and
+38,778 with the table above. That is well below the 52,000 cells planned at
+``READS`` = 3:
+
+===========================  ===============================
+item                         first synthesis at three reads
+===========================  ===============================
+cells, macros included       38,778
+flops                        7,782, of which 7,757 scanned
+cells at scan size           6,148.5 um2
+macros                       31,536.2 um2 (9 x 3,386.98 + 3 x 351.12)
+===========================  ===============================
+
+Floorplan of mre3
+~~~~~~~~~~~~~~~~~
+
+The outline and macro places are fixed numbers in ``mre3/settings.tcl``,
+derived from the first netlist with its flops at their scan size. At 62% the
+core needs (6,148.5 + 31,536.2) / 0.62 = 60,782 um2:
+
+============  ===========================  =================================
+item          size                         note
+============  ===========================  =================================
+core          302.130 x 201.420 um         5,595 sites by 746 rows, 3:2,
+                                           60,855 um2, 61.9% at the floorplan
+die           304.290 x 203.580 um         four rows (1.080 um) on every
+                                           side, 61,947 um2
+macro row     x = 1.080 to 273.13 um       12 macros, south edge at
+                                           y = 35.888 um
+logic strip   302 x 34.8 um                rows up to y = 33.9 um
+east region   x = 273.13 to 303.21 um      full height, 26 um of rows
+                                           after the 4 um halo
+============  ===========================  =================================
+
+The sample macros stand flush with the north edge in read order, read 0 in
+the west, in back-to-back pairs, MX (pins west) then R180 (pins east), with an
+8 um pin channel west of each pair, as in the block. The row's south edge is a
+macro's height below the core's top edge (202.500 um), lowered to the next
+whole track pitch of the pins. The left edges are at x = 9.080, 29.410,
+74.100, 94.430, 139.120, 159.450, 187.780, 208.110 and 252.800 um, and macro 8
+stands alone (MX).
+
+Each parameter macro stands in R0 (pins west) within its read's three sample
+macros, between two 8 um channels, at x = 57.740, 122.760 and 236.440 um. Its
+south edge is at y = 35.904 um, level with the sample row on the pins'
+tracks, so its pins face the strip. The first placement (``make place
+READS=3``, ideal clocks) had the parameter macros at the north of the east
+region. The placer then pulled every slice's estimator and correction east
+toward them, and the worst path crossed about 250 um three times, from slice
+1's BIST expect register by the parameter macros to its mismatch flop in the
+strip. The block's first placement, for comparison, had a worst slack of
+-30.8 ps. Every placement below ran at density 0.40 but the last:
+
+==============================================  ===========  ============  ==========
+parameter macros at placement                   worst slack  TNS           violating
+==============================================  ===========  ============  ==========
+north of the east region                        -742.5 ps    -2,703.7 ps   46
+within their reads, flush with the north edge   -623.6 ps    -8,071 ps
+within their reads, level with the sample row   -598.6 ps    -3,031.6 ps   25
+the same at placement density 0.60              -497.2 ps
+==============================================  ===========  ============  ==========
+
+The 16.4 um between the halos above each parameter macro holds no rows. The
+taps of such rows lay under the blockage of the next channel and failed
+detailed placement, so the minimum row width is 17 um in the derivative
+against 14 um in the block. That space carries only the supply grid.
+
+The strip holds every read's slice, capture, the median, the register port,
+BIST, the sequencer and the clock muxes. The east region holds the merge
+lanes and the output FIFO by the merged pins. The placement density target is
+0.60 (0.40 in the block), which keeps each read's units near their macros.
+At 0.40 the estimators still drifted one read west, and the BIST mismatch
+flops moved into the east region. At 0.60 the layout routed at +7.3 ps setup, and
+at 0.50 at -84.2 ps. Global routing holds back 20% of each layer's tracks
+(25% in the block), because the strip carries every west-east net. At 25% one
+gcell at the top of the strip under sample macro 5 was one track over (16 of
+15), and 20% left no overflow at the same slack.
+
+The derivative's layout always takes the block's ECO stage after routing. The
+routing stage repairs hold on global-route parasitics, which left one write
+data pin of a sample macro 0.4 ps clear at FF in the flow's timing and
+0.04 fs short in sign-off's. The ECO repairs hold on extracted parasitics.
+
+Samples enter on the west edge within the strip, merged output leaves on the
+east edge within the strip's height, and the register port, scan, clocks and
+resets are on the south edge, with ``clk_core`` at the south centre. The
+block's pin rules placed the pins at the first floorplan. They were written
+from the first routed layout into ``views/mre3.pins``, which holds the 209 of
+them, and are fixed from then on.
+
+The power grid has the block's layers and straps, and the bumps lie on the
+same 50 um alternating array over the derivative's die. Their feed points are
+in ``signoff/mre3.bumps.toml``.
+
+The clock tree has its root at the south centre pin. The four group muxes and
+the register port mux stand side by side at the middle of the strip, north of
+``clk_core``. The clock tree stage finds the strip's top from the macros that
+touch the core's north edge, because the sample row reaches below the core's
+centre here. The sample macros' clock pins are at the foot of the channels.
+The parameter macros' clock pins are at their top, 41.4 um above the row's
+south edge, and are reached from a buffer at the top of the strip.
