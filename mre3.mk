@@ -168,25 +168,37 @@ test-own-checks: mre3-tree
 
 # RELEASED LAYOUTS
 # Revisions A and B of both grades are built from files that the derivative leaves as they are,
-# so their four layouts must come out as released in release 1.3.
+# so their four layouts must come out as released in release 1.3. The two grades build side by
+# side, four flow threads each, with their logs in build/released_layouts.
 .PHONY: check-released-layouts
 check-released-layouts:
-	$(MAKE) READS=5 GRADE=standard layout-revision-a revb-gds
-	$(MAKE) READS=5 GRADE=fast layout-revision-a revb-gds
 	@mkdir -p build/released_layouts
+	$(MAKE) READS=5 GRADE=standard layout-revision-a revb-gds > build/released_layouts/standard.log 2>&1 & standard=$$!; \
+	$(MAKE) READS=5 GRADE=fast layout-revision-a revb-gds > build/released_layouts/fast.log 2>&1 & fast=$$!; \
+	status=0; wait $$standard || { echo "1.40 GHz layouts did not build: build/released_layouts/standard.log"; status=1; }; \
+	wait $$fast || { echo "1.50 GHz layouts did not build: build/released_layouts/fast.log"; status=1; }; \
+	exit $$status
 	$(RUN_CHECK) build/released_layouts/digests.log python3 scripts/layout_digest.py views/released_layouts.digests
 
 # RELEASE
-# The sign-off above, the floorplan and early checks, the hand-off views with their check and the
-# drop maps, the closure report, every own check's bad case, the bench at several phases on the
-# derivative's RTL, the released layouts of revisions A and B, and last the release bars.
-release: signoff
+# The released layouts build in the background from the start, beside the derivative's steps:
+# the sign-off above, the floorplan and early checks, the hand-off views with their check and the
+# drop maps, the closure report, every own check's bad case and the bench at several phases on the
+# derivative's RTL. Last come the released layouts' digests and the release bars.
+.PHONY: release-steps
+release:
+	@mkdir -p build/released_layouts
+	$(MAKE) READS=3 check-released-layouts > build/released_layouts/release.log 2>&1 & layouts=$$!; \
+	$(MAKE) READS=3 release-steps; status=$$?; \
+	wait $$layouts || { echo "released layouts: FAIL, see build/released_layouts"; status=1; }; \
+	cat build/released_layouts/release.log; exit $$status
+	$(MRE3_SIGNOFF) --release --out build/signoff_release_mre3
+
+release-steps: signoff
 	+$(MRE3_MAKE) check-floorplan handoff check-handoff handoff-reports closure-report
 	$(MAKE) READS=3 early
 	+$(MRE3_MAKE) test-check-floorplan test-check-route test-check-handoff
 	$(MAKE) READS=3 test-own-checks bench-phases test-bench-phases
-	$(MAKE) READS=3 check-released-layouts
-	$(MRE3_SIGNOFF) --release --out build/signoff_release_mre3
 
 # CONTINUOUS INTEGRATION
 # The bench on the derivative's RTL, its flow through detailed routing with the routed-flow gate,
