@@ -8,8 +8,9 @@
 #     (the case set at three reads, the top mre3); no check changes;
 #   - the make files, flow/, tools/, scripts/ and constraints/ are copies with mre3/flow.patch
 #     (the top's name in synthesis, equivalence and the hand-off views, and the floorplan check
-#     held to the derivative's macro places, and the layout picture doc/layout_mre3.png) and with
-#     mre3/settings.tcl in place of flow/settings.tcl;
+#     held to the derivative's macro places, the clock slew check's bad input fitted to its tree,
+#     and the layout picture doc/layout_mre3.png) and with mre3/settings.tcl in place of
+#     flow/settings.tcl;
 #   - build/, views/, tests/, signoff/, designs/, model/ and doc/ lead back to the repository's.
 # The block's own make rules then run in the tree with DESIGN=mre3. The sign-off command runs in
 # the repository, whose lock it checks, on signoff/mre3.toml.
