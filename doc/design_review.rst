@@ -4,14 +4,17 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, and the
 budgets. A second review of the plan added S1 to S4, and the review of
-revision B, the ERASED register by functional ECO, added R21 to R24. Each
+revision B, the ERASED register by functional ECO, added R21 to R24, and the
+review of the three-read derivative ``mre3`` added R25 to R29. Each
 finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The result column gives the
 outcome in release 1.2, commit f33871a (runs/16), which ran every covering test
 and check again for both grades, and a row says so where a test was not run.
 Where a result gives two figures, they are those of the 1.40 GHz and the
 1.50 GHz grade. R21 to R24 concern revision B, and their outcome is that of
-release 1.3, commit 885e827 (runs/18).
+release 1.3, commit 885e827 (runs/18). R25 to R29 concern ``mre3``, and their
+outcome is that of release 1.4, commit 7fe811a (runs/22), in which ``mre3``
+is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +298,83 @@ release 1.3, commit 885e827 (runs/18).
        ERASED after the reset.
      - pass: bench resets on the patched RTL and on both revision B
        netlists (runs/18)
+   * - R25
+     - ``mre.v`` fixes each unit's stagger group for five reads. With only
+       the READS default changed, slices 3 and 4 vanish and the groups hold
+       about 2,460, 2,760, 1,130 and 1,410 flops against a quarter of about
+       1,940 (5% allows 1,843 to 2,036). Stitching cannot help, since a chain
+       stays in its group.
+     - high
+     - The derivative's RTL patch sets a group table for three reads from the
+       first synthesis's flop counts per unit: register port, capture, slice 0
+       and BIST in group 0; slice 1 and lanes 0 to 2 in group 1; slice 2, the
+       sequencer and lane 3 in group 2; the median, the FIFO with the erasure
+       count and lanes 4 and 5 in group 3 (the specification, section
+       Derivative mre3).
+     - The own scan check and the shift simulation through every chain on
+       ``mre3``'s final layout.
+     - pass: own scan check, 125 items, groups at +1.0, -1.1, +1.1 and -0.9%,
+       chains of a group within one flop; shift simulation, 16 items
+       (runs/22); the plan's first table gave group 1 +4.0% (runs/19)
+   * - R26
+     - The strip under the row, about 7,270 um2, would hold three slices,
+       capture, register port, BIST and the sequencer at about 58%, while the
+       east region runs near 18%; some read logic would be pushed 150 to
+       220 um from its macros.
+     - medium
+     - Judged at the first placement, which showed another cause: with the
+       parameter macros at the north of the east region the placer pulled
+       every slice's estimator and correction east to them, the strip ran at
+       28.3% and the east region at 33.1%, and the worst path was -742.5 ps.
+       Each parameter macro now stands within its read's sample macros,
+       level with the row; register port, BIST control and sequencer stay in
+       the strip by the south pins, and the placement density is 0.60.
+     - The first placement's densities, worst paths and layout picture
+       before and after; the routed layout's timing in sign-off.
+     - pass: worst placed slack -742.5 ps before and -497.2 ps after, at
+       placement (runs/20); sign-off setup +9.0 ps and hold +13.3 ps on the
+       final layout, no overflow, no router violation (runs/22)
+   * - R27
+     - The plan said BIST_FAIL bits 19:12 read 0 at three reads, but bit 15+r
+       is read r's parameter macro, so a check written from the plan fails
+       correct RTL on a stuck bit 16, and bits 11:9 were left unstated.
+     - medium
+     - At three reads BIST_FAIL bits 8:0 and 17:15 carry fail bits, and bits
+       14:9 and 19:18 read 0; CAPTURE bits 4:3 and 12:11 read 0 (the
+       specification and the interface description, At three reads).
+     - The testbench's BIST and registers runs on ``mre3``; an own bench of
+       the BIST fail map, which breaks each of the 12 macros in turn
+       (``make READS=3 check-bist-map``); BIST on the final netlist.
+     - pass: BIST fail map bench, 26 items on the RTL, and its bad case (read
+       1's parameter macro reported at bit 12) fails; BIST on the final
+       netlist, 4 items; bench bist on the RTL and both netlists (runs/22).
+       Open: the registers run fails at three reads (R28), so the register
+       sweep of the fields that read 0 has not passed
+   * - R28
+     - Changing ``tb/mre_tb.sv`` to choose its case set, and rebasing
+       ``eco/tb.patch``, would edit files on which four released sign-offs
+       rest.
+     - medium
+     - The derivative's testbench change is a patch of its own,
+       ``mre3/tb.patch``, applied by make to a copy after revision B's; the
+       released testbench and patches stay locked.
+     - The lock check of every configuration; the four released layouts
+       rebuilt and compared; the derivative's bench on its RTL and netlists.
+     - pass: lock check in ``mre3``'s sign-off; revisions A and B of both
+       grades rebuilt with DEF and GDS equal to release 1.3's (runs/22).
+       Open: 19 of 20 bench items on the RTL and 22 of 24 on the netlists;
+       the registers run's second START asks for four reads, which a
+       three-read block refuses, so it fails on the RTL and both netlists,
+       and coverage and mutants are not judged (tb/pending)
+   * - R29
+     - With module ``mre`` kept and only the hand-off views renamed, the
+       shipped netlist and GDS are not the views that were checked.
+     - medium
+     - The derivative's RTL patch names the top ``mre3``, and the benches'
+       copies instantiate it, so every view from synthesis on carries the
+       name.
+     - The derivative's sign-off (bench, equivalence, LVS) and the hand-off
+       check that loads each view.
+     - pass: sign-off equiv, rtl and lvs on ``mre3``; the equivalence job on
+       the routed netlist in CI; hand-off check, 78 items, every view naming
+       ``mre3`` (runs/22)
