@@ -11,6 +11,8 @@ SRAM macros, a single 0.7 V supply fed from bumps on M9, a core clock of
 staggered shift clocks. What it does at its ports and registers is given in
 the interface description. The block has two revisions, A (release 1.2) and
 B (release 1.3), with the same ports, pins and outline (see `Revisions`_).
+The three-read derivative ``mre3`` is a block of its own, with its own
+outline and pins (see `Derivative mre3`_).
 
 The figures below are revision A's. They come from release 1.2, commit
 f33871a (runs/16), which ran revision A's release for the 1.40 GHz grade and
@@ -203,6 +205,132 @@ layout and then revision B's ECO, sign-off, own checks and release. Revision
 A's own sign-off and release are ``make signoff-revision-a`` and
 ``make release-revision-a``. The figures of these notes are revision A's, and
 revision B's come from its own release run on its layouts.
+
+Derivative mre3
+---------------
+
+``mre3`` is the block at ``READS`` = 3 with revision B's function, for a
+channel whose retry budget keeps three rereads. It is a hard macro of its
+own, with the cell name ``mre3`` in every view, so that a library can hold
+it beside ``mre``. Its ports, their widths and their timing budgets are the
+block's, and what differs at the register port (ID 0x4D524513, the fields of
+reads 3 and 4, the BIST_FAIL and CAPTURE bits that read 0) is in the
+interface description, section At three reads. It is built at the 1.40 GHz
+grade alone (``make READS=3``; ``GRADE=fast`` stops with a message). The
+figures in this section come from ``make release READS=3`` in one clean clone
+of commit 7fe811a (runs/22). ``mre3`` is not signed off in that release: the
+sign-off command left its bench, coverage, mutants and gate-level items open,
+because the registers run of the locked testbench asks for four reads (see
+the README).
+
+Outline. Positions are in um from the south-west corner of the die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - item
+     - position (um)
+     - size
+   * - die
+     - x 0 to 304.290, y 0 to 203.580
+     - 304.290 x 203.580 um, 61,947 um2, 3:2
+   * - core
+     - x 1.080 to 303.210, y 1.080 to 202.500
+     - 302.130 x 201.420 um
+   * - sample macros
+     - y 35.888 to 202.488, left edges at x 9.080, 29.410, 74.100, 94.430,
+       139.120, 159.450, 187.780, 208.110 and 252.800
+     - 9 ``fakeram7_2048x39`` of 20.330 x 166.600 um, flush with the north
+       edge, in back-to-back pairs
+   * - parameter macros
+     - y 35.904 to 77.904, left edges at x 57.740, 122.760 and 236.440
+     - 3 ``fakeram7_256x32`` of 8.360 x 42.000 um, each within its read's
+       sample macros, pins west
+   * - logic strip
+     - y 1.080 to 35.888
+     - 34.8 um tall, the whole width
+   * - east region
+     - x 273.13 to 303.210
+     - merge lanes and output FIFO
+
+The layers are the block's: signals on M2 to M7, supply straps on M2 and M5
+to M9, bump pads on M9, and no signal wire on M1, M8 or M9 in the sign-off
+run (333 mm of signal wire). The 12 VDD and 12 VSS pins of the abstract are
+the bump pads on M9, on the block's 50 um alternating array
+(``signoff/mre3.bumps.toml`` gives the feed points).
+
+Pins. The 209 signal pins have the block's names, widths, shapes and
+layers, and the block's sides: samples on the west edge, merged output on
+the east edge, register port, clocks, resets and scan on the south edge, and
+none on the north edge. The block's pin rules placed them at the first
+floorplan, and ``views/mre3.pins`` holds their places as written from the
+first routed layout, so later builds keep them. Spans from the first to the
+last pin of a group:
+
+==================  ====  =====  ====  ===================
+ports               bits  layer  edge  span (um)
+==================  ====  =====  ====  ===================
+smp_data            36    M4     west  y 30.924 to 34.476
+smp_valid           1     M4     west  y 33.420
+smp_start           1     M4     west  y 33.516
+smp_ready           1     M4     west  y 34.572
+smp_read            3     M4     west  y 34.668 to 34.860
+mrg_data            48    M4     east  y 17.676 to 34.668
+mrg_valid           1     M4     east  y 34.764
+mrg_ready           1     M4     east  y 34.860
+cfg_wdata[31:11]    21    M5     south x 0.780 to 2.700
+scan_in             16    M5     south x 2.796 to 3.852 (0 to 5, 10 to 15) and 303.180 to 303.468 (6 to 9)
+clk_core            1     M5     south x 152.124
+clk_scan1, 2, 0     3     M5     south x 227.532 to 228.396
+cfg_rdata           32    M5     south x 228.588 to 238.956
+clk_cfg             1     M5     south x 228.684
+scan_mode           1     M5     south x 231.468
+clk_scan3           1     M5     south x 232.140
+cfg_addr            8     M5     south x 232.908 to 237.132
+cfg_we              1     M5     south x 239.244
+cfg_req             1     M5     south x 242.892
+rst_cfg_n           1     M5     south x 243.372
+rst_core_n          1     M5     south x 244.332
+cfg_wdata[10:0]     11    M5     south x 245.484 to 247.980
+cfg_ack             1     M5     south x 245.772
+scan_out            16    M5     south x 249.036 to 251.244
+scan_en             1     M5     south x 254.604
+==================  ====  =====  ====  ===================
+
+As in the block, ``cfg_wdata[31:11]`` is not read inside and may be tied
+low.
+
+Clocks. ``clk_core`` enters at the south centre, and the tree reaches the
+7,308 core sinks and macros. In the release run's own clock check the
+insertion delay of ``clk_core`` was 272.5 to 301.2 ps at SS, 202.6 to 224.3 ps
+at TT and 161.7 to 182.4 ps at FF, skew at most 30.7 ps (SS, ``clk_scan0``)
+and the slowest tree slew 46.6 ps. The mean arrival at the registers that
+the port budgets count from was, in the sign-off run at SS, 280.5 ps for
+``clk_core`` and 172.3 ps for ``clk_cfg``, and the chip's clock must be
+built for these, not for ``mre``'s.
+
+Test. The four groups and 16 chains are those of the specification's table:
+chains 0 to 3 of 489 or 490 flops, 4 to 7 of 479 or 480, 8 to 11 of 490,
+and 12 to 15 of 480 or 481, 7,757 scan flops in all, so a full load takes
+490 shift cycles. Chain 0 starts with the 474 register port flops and the
+lockup latch. The description is ``views/mre3.scan_chains.txt``, in the
+block's format.
+
+Power. At the workload the sign-off run read 102.3 mW, of which 76.5 mW is
+the macros' (an estimate, see `Estimates`_), and a static drop of 2.21% in
+func, against the 2.4% limit; the own shift drop check read 0.29% (VDD) and
+0.22% (VSS).
+
+Hand-off files. ``make release READS=3`` (or ``make READS=3 handoff``)
+builds them into ``build/mre3/handoff/`` under the names of `Hand-off
+files`_ with ``mre3`` in place of ``mre``: ``mre3.gds``, ``mre3.lef``,
+``mre3_func_SS.lib`` and the other five models, ``mre3.v``, ``mre3_lvs.v``,
+``mre3_max.spef``, ``mre3_min.spef``, six stand-alone SDCs and
+``mre3.scan_chains.txt``, with the drop maps in ``ir/``. Each names the cell
+``mre3``. In the release run the hand-off check loaded each of them once and
+passed all 78 of its checks in 14 sessions, and no port slack of a model or
+stand-alone SDC was more than 5 ps better than the flat netlist's.
 
 Outline and layers
 ------------------
