@@ -41,10 +41,25 @@ run    grade  commit    stage reached        WNS (ps)    TNS (ps)  hold      ove
                         make release
 22     1.50   885e827   revision B:          +15.8       0         +4.3      0         0      9,859      18_release_1_3
                         make release
+23     1.40   before    mre3: placement,     -742.5      -2,704    not run   not run   -      -          19_mre3_first_synthesis,
+              c54e78e   plan's floorplan                                                                 20_mre3_floorplan
+24     1.40   before    mre3: placement,     -497.2      -6,782    not run   not run   -      -          20_mre3_floorplan
+              c54e78e   kept floorplan
+25     1.40   c54e78e   mre3: GDS with ECO,  +9.0        0         +13.3     0         0      6,758      20_mre3_floorplan, 21_mre3_closure
+                        sign-off (open)
+26     1.40   7fe811a   mre3: make release   +9.0        0         +13.3     0         0      6,758      21_mre3_closure, 22_release_1_4
+                        (open)
 =====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
 
 Runs 17 to 22 are revision B, built by the ECO on the grade's routed layout
 of release 1.2; the area is that of the whole revision B layout.
+
+Runs 23 to 26 are the three-read derivative ``mre3``, in its own outline.
+Runs 23 and 24 were placements in the working checkout before commit c54e78e,
+with ideal clocks; their slack is the flow's, at placement. Run 25 is the
+sign-off run that recorded the ``mre3`` rows of runs/signoff.csv (commit
+da7375f), and run 26, the release, built its layout byte for byte. Both
+sign-off runs were SIGNOFF OPEN (runs/21).
 
 The grade is the core clock in GHz: 1.40 (714 ps) or 1.50 (666 ps).
 
