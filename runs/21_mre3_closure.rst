@@ -38,13 +38,16 @@ left no overflow. After the ECO the flow's report counts 44,721 cells,
 6,758.0 um2 of cell area, 2,966 SLVT cells (6.6%) and 2,856 hold cells
 (3.39% of cell area).
 
-The flow's clock report at SS names a clock slew of 50.3 ps at read 0's
-parameter macro clock pin, on the flow's own parasitics. The own clock check,
-which reads the extracted parasitics of the final layout, found 46.2 ps at
-that kind of pin (read 2's, shift SS) and 46.6 ps at most on any tree pin, so
-the 50 ps limit holds by 3.4 ps there. The parameter macros' clock pins are
-the latest sinks at every corner but one, since each stands 42 um up from the
-strip within its read's sample macros.
+The flow's clock report at SS (its report stage's own extraction) names a
+clock slew of 50.3 ps at read 0's parameter macro clock pin, over the 50 ps
+limit. The own clock check, which reads the final layout's SPEF
+(``build/checks_mre3/final.spef``), found 46.2 ps at such a pin (read 2's,
+shift SS) and 46.6 ps at most on any tree pin (the input of the leaf buffer
+``clkbuf_leaf_0__08209_``), 3.4 ps inside the limit. The two reports differ
+by about 4 ps at that pin; we have not found why, and the own check is the
+one held to the limit. The parameter macros' clock pins are the latest sinks
+of ``clk_core`` and of ``clk_scan0`` to ``clk_scan2`` at every corner, since
+each stands 42 um up from the strip within its read's sample macros.
 
 Sign-off
 --------

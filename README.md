@@ -228,8 +228,10 @@ Weaknesses that we list (no check fails on revision B):
   of the bench a fault at read index 3, a bad index at three reads, went
   unseen.
   Setup at SS is +9.0 ps, with 39 endpoints under 20 ps in the slices and
-  merge lanes, and the tree slew of 46.6 ps lies at a parameter macro's
-  clock pin, 3.4 ps inside the limit ([runs/21](runs/21_mre3_closure.rst)).
+  merge lanes. The own check's tree slew is 46.6 ps at most (a leaf
+  buffer) and 46.2 ps at a parameter macro's clock pin, within 3.4 ps of the
+  limit, where the flow's own report read 50.3 ps; the cause of the
+  difference is not known ([runs/21](runs/21_mre3_closure.rst)).
 - Revision B's testbench: a counter that is not cleared at START is caught
   only where the run before had erasures (test=bist and test=stalls); the
   model's ERASED counts the flags of the words that the bench already checks,
