@@ -1,4 +1,4 @@
-# Three-read derivative at the 1.40 GHz grade: the block's limits; its outline joins when it is fixed.
+# Three-read derivative at the 1.40 GHz grade: the block's limits and its own outline.
 kind = "block"
 kit = "asap7"
 cells = 104000                      # ceiling: twice the planned 52,000 cells at READS = 3
@@ -72,3 +72,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_sector_cycles"
 max = 12799
+
+# Outline fixed at the first routed layout: the 62% starting utilization at 3:2 gave a 304.290 x 203.580 um die.
+[[goal]]
+figure = "die_area_um2"
+min = 61940
+max = 61955
