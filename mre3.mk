@@ -5,7 +5,8 @@
 #   - rtl/ is revision A's RTL with eco/rtl.patch and then mre3/rtl.patch (top mre3, READS = 3,
 #     the scan group table for three reads);
 #   - tb/ is the testbench, its own benches and models with eco/tb.patch and then mre3/tb.patch
-#     (the case set at three reads, the top mre3); no check changes;
+#     (the case set at three reads, the top mre3, each command's N within READS, and checks of
+#     ID and of read indices 3 and 4 added);
 #   - the make files, flow/, tools/, scripts/ and constraints/ are copies with mre3/flow.patch
 #     (the top's name in synthesis, equivalence and the hand-off views, and the floorplan check
 #     held to the derivative's macro places, the clock slew check's bad input fitted to its tree,
@@ -137,35 +138,26 @@ signoff-command: mre3-tree
 	$(MRE3_SIGNOFF) --out build/signoff_full_mre3
 
 # BENCH AT SEVERAL PHASES
-# On the derivative's RTL and testbench, with the block's script and a pair file of its own. The
-# registers test fails at every pair, as tb/pending lists (its second run asks for four reads), so
-# the run is judged here: every other run must pass and the registers runs' first copies must
-# reach every eighth of the clk_cfg cycle.
-BENCH_PHASES_MRE3 := build/bench_phases_mre3/summary.txt
-
+# On the derivative's RTL and testbench, with the block's script and a pair file of its own.
 bench-phases: mre3-tree
-	-+$(MRE3_MAKE) bench-phases
-	@grep -q '^mre3:bench:run/test=registers ' tb/pending || { echo "tb/pending does not list the registers test"; exit 1; }
-	@awk '/^FAIL  / && !/ registers: FAIL, [0-9.]+ ns run registers: run ended with 0 of 6144 merged words/ { print; bad = 1 } \
-	  /^PASS  registers runs fall in / { print; reached = 1 } \
-	  END { if (bad || !reached) { print "FAIL  bench at several phases"; exit 1 } print "PASS  every run but the listed registers test, and every phase reached" }' \
-	  $(BENCH_PHASES_MRE3)
+	+$(MRE3_MAKE) bench-phases
 
 test-bench-phases: mre3-tree
 	+$(MRE3_MAKE) $@
 
 # OWN CHECKS
-# The block's own checks on the derivative's layout, in the tree, and the BIST fail map on its RTL.
+# The block's own checks on the derivative's layout, in the tree, and the BIST fail map on its RTL
+# and final netlist.
 include mre3/bist_map.mk
 
 .PHONY: own-checks test-own-checks
 own-checks: mre3-tree
 	+$(MRE3_MAKE) own-checks
-	$(MAKE) READS=3 check-bist-map
+	$(MAKE) READS=3 check-bist-map check-bist-map-netlist
 
 test-own-checks: mre3-tree
 	+$(MRE3_MAKE) test-own-checks
-	$(MAKE) READS=3 test-check-bist-map
+	$(MAKE) READS=3 test-check-bist-map test-check-bist-map-netlist
 
 # RELEASED LAYOUTS
 # Revisions A and B of both grades are built from files that the derivative leaves as they are,

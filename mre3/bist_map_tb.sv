@@ -106,7 +106,11 @@ module bist_map_tb;
 
   // FAULTS
   // Bit 0 of the wrapper's read-data net is held at 1. The macro model's rd_out is a variable,
-  // and a bit of a variable can't be forced.
+  // and a bit of a variable can't be forced. The flat netlist keeps no wrapper, so its tasks
+  // force the net on each macro's rd_out[0] pin instead, from a file written from the netlist.
+`ifdef BIST_MAP_NETLIST
+`include "bist_map_forces.svh"
+`else
   task automatic break_macro(input int index);
     case (index)
       0: force dut.g_read[0].u_slice.u_sample0.rdata[0] = 1'b1;
@@ -142,6 +146,7 @@ module bist_map_tb;
       default: ;
     endcase
   endtask
+`endif
 
   // Sample macros 0 to 8 map to bits 8:0, parameter macros 9 to 11 to bits 17:15.
   function automatic int fail_bit(input int index);
