@@ -32,6 +32,23 @@ name = "revb_no_clear"
 build = "patch -s -p3 --batch --forward -d build/mre3 < tests/faults/revb_no_clear.patch"
 fails = "bench:run/test=stalls"
 
+# The derivative's own, for its testbench copy: a START above READS taken, words of read index 3
+# and 4 dropped without the bad-index flag, and the five-read ID.
+[[fault]]
+name = "mre3_start_beyond_reads"
+build = "patch -s -p3 --batch --forward -d build/mre3 < tests/faults/mre3_start_beyond_reads.patch"
+fails = "bench:run/test=collisions"
+
+[[fault]]
+name = "mre3_index_beyond_reads"
+build = "patch -s -p3 --batch --forward -d build/mre3 < tests/faults/mre3_index_beyond_reads.patch"
+fails = "bench:run/test=collisions"
+
+[[fault]]
+name = "mre3_id_five_reads"
+build = "patch -s -p3 --batch --forward -d build/mre3 < tests/faults/mre3_id_five_reads.patch"
+fails = "bench:run/test=registers"
+
 # GENERATED VIEWS
 [[rebuilt]]
 committed = "signoff/mre3.bumps.toml"
