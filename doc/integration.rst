@@ -244,9 +244,9 @@ Outline. Positions are in um from the south-west corner of the die:
      - 9 ``fakeram7_2048x39`` of 20.330 x 166.600 um, flush with the north
        edge, in back-to-back pairs
    * - parameter macros
-     - y 35.904 to 77.904, left edges at x 57.740, 122.760 and 236.440
+     - y 35.880 to 77.880, left edges at x 57.740, 122.760 and 236.440
      - 3 ``fakeram7_256x32`` of 8.360 x 42.000 um, each within its read's
-       sample macros, pins west
+       sample macros, MX, pins west
    * - logic strip
      - y 1.080 to 35.888
      - 34.8 um tall, the whole width

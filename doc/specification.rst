@@ -896,10 +896,14 @@ whole track pitch of the pins. The left edges are at x = 9.080, 29.410,
 74.100, 94.430, 139.120, 159.450, 187.780, 208.110 and 252.800 um, and macro 8
 stands alone (MX).
 
-Each parameter macro stands in R0 (pins west) within its read's three sample
+Each parameter macro stands in MX (pins west) within its read's three sample
 macros, between two 8 um channels, at x = 57.740, 122.760 and 236.440 um. Its
-south edge is at y = 35.904 um, level with the sample row on the pins'
-tracks, so its pins face the strip. The first placement (``make place
+south edge is at y = 35.880 um, level with the sample row on the pins'
+tracks, so its pins face the strip. Mirrored, its clock, enable and address
+pins lie at the south end, next to the strip, and its read data above them.
+Upright (R0), the clock pin stood 41 um up the macro's side, where no row
+holds a buffer, and that net's slew reached 51.3 ps at SS in sign-off's
+extraction. The first placement (``make place
 READS=3``, ideal clocks) had the parameter macros at the north of the east
 region. The placer then pulled every slice's estimator and correction east
 toward them, and the worst path crossed about 250 um three times, from slice
@@ -952,6 +956,9 @@ The clock tree has its root at the south centre pin. The four group muxes and
 the register port mux stand side by side at the middle of the strip, north of
 ``clk_core``. The clock tree stage finds the strip's top from the macros that
 touch the core's north edge, because the sample row reaches below the core's
-centre here. The sample macros' clock pins are at the foot of the channels.
-The parameter macros' clock pins are at their top, 41.4 um above the row's
-south edge, and are reached from a buffer at the top of the strip.
+centre here. Every macro's clock pin is at the foot of its channel, and a
+buffer at the top of the strip drives it. The tree is built to 40 ps of slew
+at SS in the builder's wire model, for at most 50 ps on the extracted tree:
+the via stacks that the model leaves out added up to 5 ps on long nets. Each
+macro buffer hangs from a trunk buffer beside its leaf's parent, and that
+trunk buffer is a ``BUFx8``, whose small input loads the builder's net least.

@@ -17,7 +17,7 @@ set die_area {0 0 304.290 203.580}
 set core_area {1.080 1.080 303.210 202.500}
 set sample_row_bottom 35.888
 set sample_macro_left {9.080 29.410 74.100 94.430 139.120 159.450 187.780 208.110 252.800}
-set param_row_bottom 35.904
+set param_row_bottom 35.880             ;# mirrored, with its pins on the M4 tracks
 set param_macro_left {57.740 122.760 236.440}
 set channel_width 8.0               ;# pin channel west of each macro pair
 set macro_halo_x 4.0                ;# half a channel, so channels hold no rows
@@ -50,7 +50,8 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40               ;# ps, for the tree alone; routing and macros take the rest of 60
-set clock_max_slew 50               ;# ps at SS, for 60 at TT
+set clock_max_slew 40               ;# ps at SS, for 50 on the extracted tree
+set macro_trunk_buffer BUFx8_ASAP7_75t_L
 set hold_margin 10                  ;# ps, for extraction and the flat sign-off view
 
 # ROUTING
