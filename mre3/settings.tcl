@@ -60,3 +60,6 @@ set fill_cells {}                   ;# both thresholds, since a gap takes the fi
 foreach vt {L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
+
+# TIMING ECO
+set eco_hold_margin 5               ;# ps, on extracted wires; sign-off's extraction reads hold up to 4.7 ps lower at FF
