@@ -5,16 +5,17 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, and the
 budgets. A second review of the plan added S1 to S4, and the review of
 revision B, the ERASED register by functional ECO, added R21 to R24, and the
-review of the three-read derivative ``mre3`` added R25 to R29. Each
+review of the three-read derivative ``mre3`` added R25 to R29, and its
+first release run added R30. Each
 finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The result column gives the
 outcome in release 1.2, commit f33871a (runs/16), which ran every covering test
 and check again for both grades, and a row says so where a test was not run.
 Where a result gives two figures, they are those of the 1.40 GHz and the
 1.50 GHz grade. R21 to R24 concern revision B, and their outcome is that of
-release 1.3, commit 885e827 (runs/18). R25 to R29 concern ``mre3``, and their
-outcome is that of release 1.4, commit 7fe811a (runs/22), in which ``mre3``
-is not signed off.
+release 1.3, commit 885e827 (runs/18). R25 to R30 concern ``mre3``, and their
+outcome is that of release 1.5, commit daab491 (runs/26), in which ``mre3``
+is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +316,7 @@ is not signed off.
        ``mre3``'s final layout.
      - pass: own scan check, 125 items, groups at +1.0, -1.1, +1.1 and -0.9%,
        chains of a group within one flop; shift simulation, 16 items
-       (runs/22); the plan's first table gave group 1 +4.0% (runs/19)
+       (runs/26); the plan's first table gave group 1 +4.0% (runs/19)
    * - R26
      - The strip under the row, about 7,270 um2, would hold three slices,
        capture, register port, BIST and the sequencer at about 58%, while the
@@ -332,8 +333,9 @@ is not signed off.
      - The first placement's densities, worst paths and layout picture
        before and after; the routed layout's timing in sign-off.
      - pass: worst placed slack -742.5 ps before and -497.2 ps after, at
-       placement (runs/20); sign-off setup +9.0 ps and hold +13.3 ps on the
-       final layout, no overflow, no router violation (runs/22)
+       placement (runs/20); sign-off setup +18.5 ps and hold +8.7 ps on the
+       final layout, no overflow, no router violation (runs/26), after the
+       parameter macros were mirrored for the clock tree's slew (runs/24)
    * - R27
      - The plan said BIST_FAIL bits 19:12 read 0 at three reads, but bit 15+r
        is read r's parameter macro, so a check written from the plan fails
@@ -345,11 +347,12 @@ is not signed off.
      - The testbench's BIST and registers runs on ``mre3``; an own bench of
        the BIST fail map, which breaks each of the 12 macros in turn
        (``make READS=3 check-bist-map``); BIST on the final netlist.
-     - pass: BIST fail map bench, 26 items on the RTL, and its bad case (read
-       1's parameter macro reported at bit 12) fails; BIST on the final
-       netlist, 4 items; bench bist on the RTL and both netlists (runs/22).
-       Open: the registers run fails at three reads (R28), so the register
-       sweep of the fields that read 0 has not passed
+     - pass: BIST fail map bench, 26 items on the RTL and 26 on the final
+       netlist, and each bad case fails (read 1's parameter macro reported at
+       bit 12 on the RTL, a stuck-bit parameter macro model on the netlist);
+       BIST on the final netlist, 4 items; bench bist and registers, with the
+       register sweep of the fields that read 0, on the RTL and both netlists
+       (runs/26)
    * - R28
      - Changing ``tb/mre_tb.sv`` to choose its case set, and rebasing
        ``eco/tb.patch``, would edit files on which four released sign-offs
@@ -361,11 +364,9 @@ is not signed off.
      - The lock check of every configuration; the four released layouts
        rebuilt and compared; the derivative's bench on its RTL and netlists.
      - pass: lock check in ``mre3``'s sign-off; revisions A and B of both
-       grades rebuilt with DEF and GDS equal to release 1.3's (runs/22).
-       Open: 19 of 20 bench items on the RTL and 22 of 24 on the netlists;
-       the registers run's second START asks for four reads, which a
-       three-read block refuses, so it fails on the RTL and both netlists,
-       and coverage and mutants are not judged (tb/pending)
+       grades rebuilt with DEF and GDS equal to release 1.3's (runs/26);
+       20 of 20 bench items on the RTL and 24 of 24 on the netlists once the
+       copy keeps N within READS (R30)
    * - R29
      - With module ``mre`` kept and only the hand-off views renamed, the
        shipped netlist and GDS are not the views that were checked.
@@ -377,4 +378,25 @@ is not signed off.
        check that loads each view.
      - pass: sign-off equiv, rtl and lvs on ``mre3``; the equivalence job on
        the routed netlist in CI; hand-off check, 78 items, every view naming
-       ``mre3`` (runs/22)
+       ``mre3`` (runs/26)
+   * - R30
+     - Revision B's second registers run starts with N = 4. At three reads
+       that START is a bad command, which the block must refuse, so the run
+       ends with 0 of 6,144 merged words on the RTL and both netlists, and
+       bench, gatesim, coverage and mutants stay open. The rule that the
+       derivative's patches change only the case set and the top module left
+       no way to close it short of editing the locked testbench.
+     - high
+     - The derivative's testbench copy keeps each command's N within READS
+       (the second registers run at N = 3 at three reads) and may add checks;
+       it removes or loosens none. The refusal of N = READS + 1 stays checked
+       by test=collisions, which sends N = 4 at three reads. The locked
+       pending row's reason says so.
+     - The registers test on the derivative's RTL and netlists; a planted
+       fault that accepts N = 4 at three reads; coverage and mutants judged on
+       ``mre3``.
+     - pass: bench 20 of 20, gatesim 24 of 24, coverage 99.2% of lines and
+       98.9% of branches, mutants 29 of 30 and 17 of 20; the fault that takes
+       N = 4 fails test=collisions in sign-off's faults check, and so do a
+       fault at read index 3 and 4 and the five-read ID, each caught by a
+       check that the copy adds (runs/23, runs/26)
