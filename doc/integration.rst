@@ -303,12 +303,14 @@ low.
 
 Clocks. ``clk_core`` enters at the south centre, and the tree reaches the
 7,308 core sinks and macros. In the release run's own clock check the
-insertion delay of ``clk_core`` was 272.5 to 301.2 ps at SS, 202.6 to 224.3 ps
-at TT and 161.7 to 182.4 ps at FF, skew at most 30.7 ps (SS, ``clk_scan0``)
-and the slowest tree slew 46.6 ps. The mean arrival at the registers that
-the port budgets count from was, in the sign-off run at SS, 280.5 ps for
-``clk_core`` and 172.3 ps for ``clk_cfg``, and the chip's clock must be
-built for these, not for ``mre``'s.
+insertion delay of ``clk_core`` was 301.5 to 336.1 ps at SS, 225.9 to 251.7 ps
+at TT and 181.6 to 204.0 ps at FF, skew at most 45.6 ps (SS, ``clk_scan0``,
+whose earliest sink is chain 0's lockup latch) and the slowest tree slew
+45.8 ps. The tree is built to 40 ps in the builder's wire model, for 50 ps on
+the extracted tree. The mean arrival at the registers that the port budgets
+count from was, in the sign-off run at SS, 302.4 ps for ``clk_core`` and
+166.7 ps for ``clk_cfg``, and the chip's clock must be built for these, not
+for ``mre``'s.
 
 Test. The four groups and 16 chains are those of the specification's table:
 chains 0 to 3 of 489 or 490 flops, 4 to 7 of 479 or 480, 8 to 11 of 490,
@@ -317,10 +319,10 @@ and 12 to 15 of 480 or 481, 7,757 scan flops in all, so a full load takes
 lockup latch. The description is ``views/mre3.scan_chains.txt``, in the
 block's format.
 
-Power. At the workload the sign-off run read 102.3 mW, of which 76.5 mW is
-the macros' (an estimate, see `Estimates`_), and a static drop of 2.21% in
-func, against the 2.4% limit; the own shift drop check read 0.29% (VDD) and
-0.22% (VSS).
+Power. At the workload the sign-off run read 103.0 mW, of which 76.5 mW is
+the macros' (an estimate, see `Estimates`_), and a static drop of 1.86% in
+func, against the 2.4% limit; the own shift drop check read 0.31% (VDD) and
+0.27% (VSS).
 
 Hand-off files. ``make release READS=3`` (or ``make READS=3 handoff``)
 builds them into ``build/mre3/handoff/`` under the names of `Hand-off
@@ -531,7 +533,10 @@ in the sign-off run. Over every pin of every tree (buffers, clock gates,
 muxes and sinks) the slowest slew is 41.8 ps at SS, 37.6 ps at TT and
 36.3 ps at FF, at the end of the ``clk_scan0`` trunk beside the group muxes
 (the input of ``clkbuf_2_0__f_clk_scan0``), against the 50 ps that the tree
-is built to.
+is built to. Those figures were read without the kit's via resistance. With
+it, on revision B's layouts rebuilt in release 1.5, the slowest slew is
+45.2 ps at SS at the same pin (46.9 ps in the 1.50 GHz grade, at a macro
+clock buffer).
 
 Mean clock arrival at the block's registers, in ps, from the sign-off run.
 Macros and clock gates are left out of the mean.
