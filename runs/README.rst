@@ -49,6 +49,19 @@ run    grade  commit    stage reached        WNS (ps)    TNS (ps)  hold      ove
                         sign-off (open)
 26     1.40   7fe811a   mre3: make release   +9.0        0         +13.3     0         0      6,758      21_mre3_closure, 22_release_1_4
                         (open)
+27     1.40   f08f985   mre3: own clock      +9.0        0         +13.3     0         0      6,758      24_mre3_clock_tree (the own check
+                        check with via                                                                   failed at 52.3 ps)
+                        resistance
+28     1.40   before    mre3: GDS with ECO,  +17.5       0         +13.5     0         0      6,761      24_mre3_clock_tree (the own check
+              b0ba87a   mirrored macros,     (flow)                (flow)                                failed at 57.1 ps)
+                        45 ps tree
+29     1.40   before    mre3: GDS with ECO,  +18.5       0         +13.1     0         0      6,799      23_mre3_registers_within_reads,
+              b0ba87a   40 ps tree,                                                                      24_mre3_clock_tree (rebuilt check
+                        sign-off                                                                         failed: scan chain view)
+30     1.40   40d440b   mre3: ECO hold       +18.5       0         +8.7      0         0      6,740      25_mre3_closure_hold
+                        margin 5 ps,
+                        sign-off --record
+31     1.40   daab491   mre3: make release   +18.5       0         +8.7      0         0      6,740      26_release_1_5
 =====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
 
 Runs 17 to 22 are revision B, built by the ECO on the grade's routed layout
@@ -60,6 +73,16 @@ with ideal clocks; their slack is the flow's, at placement. Run 25 is the
 sign-off run that recorded the ``mre3`` rows of runs/signoff.csv (commit
 da7375f), and run 26, the release, built its layout byte for byte. Both
 sign-off runs were SIGNOFF OPEN (runs/21).
+
+Runs 27 to 31 are ``mre3`` in release 1.5. Run 27 read release 1.4's layout
+with the own checks' extraction mended; its slack is that layout's sign-off.
+Runs 28 and 29 were layouts in the working checkout before commit b0ba87a,
+and run 28's timing is the flow's own report. Run 29 is the full sign-off
+run that first passed bench, gatesim, coverage and mutants on ``mre3``, and
+it failed only the scan chain view, which had not yet been renewed. Run 30 is
+the sign-off run that recorded the ``mre3`` rows of runs/signoff.csv (commit
+db67e82, SIGNOFF PASS), and run 31, the release, built its layout byte for
+byte.
 
 The grade is the core clock in GHz: 1.40 (714 ps) or 1.50 (666 ps).
 

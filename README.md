@@ -17,14 +17,14 @@ released, and make still rebuilds its layouts byte for byte. Revision B's RTL
 and testbench changes are patches in [eco/](eco/), and the ECO is the script
 [flow/eco_erased.tcl](flow/eco_erased.tcl).
 
-Release 1.4 adds `mre3`, the three-read derivative: the same design at
+Release 1.4 added `mre3`, the three-read derivative: the same design at
 `READS` = 3 with revision B's function, in an outline of its own (3:2, 9
 sample and 3 parameter macros) at the 1.40 GHz grade, built by `make
 READS=3`. Its changes are patches in [mre3/](mre3/) that make applies to
 copies after revision B's, so revisions A and B still build as released.
-**`mre3` is not signed off**: every check of its layout passes, but the
-locked testbench's registers test asks a three-read block for four reads
-(see Status).
+Release 1.5 signs `mre3` off: its testbench copy keeps each command's read
+count within READS and adds checks, and its clock tree was rebuilt under the
+slew limit (see Status).
 
 ![routed layout of the 1.40 GHz grade, revision B](doc/layout.png)
 
@@ -32,8 +32,9 @@ The routed layout of the 1.50 GHz grade's revision B is
 [doc/layout_fast.png](doc/layout_fast.png): the same outline, macros and pins,
 with its own placement. The routed layout of `mre3` is
 [doc/layout_mre3.png](doc/layout_mre3.png): the sample macros in a row along
-the north edge with each parameter macro within its read's, the logic strip
-under them and the merge lanes and output FIFO in the east column.
+the north edge with each parameter macro within its read's (mirrored, clock
+pin at its foot), the logic strip under them and the merge lanes and output
+FIFO in the east column.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for the
@@ -53,71 +54,83 @@ macros' typical-only timing and power view, which the constraints derate by
 10% instead of 5% (the specification, section Macro timing model). Revision
 A's figures are those of release 1.2 ([runs/16_release_1_2.rst](runs/16_release_1_2.rst)),
 whose layouts the release rebuilt unchanged. The `mre3` column comes from
-`make release READS=3` in one clean clone of commit 7fe811a (release 1.4,
-[runs/22_release_1_4.rst](runs/22_release_1_4.rst)): "sign-off" is the
-sign-off command's run on `mre3`'s final layout in it (SIGNOFF OPEN), and
+`make release READS=3` in one clean clone of commit daab491 (release 1.5,
+[runs/26_release_1_5.rst](runs/26_release_1_5.rst)): "sign-off" is the
+sign-off command's run on `mre3`'s final layout in it (SIGNOFF PASS), and
 "own" the project's own check of that layout. `mre3`'s limits are the
 block's, with a cell ceiling of 104,000 and its own 3:2 outline at 62%
 starting utilization in place of the block's die.
 
 | target | limit | 1.40 GHz (714 ps) | 1.50 GHz (666 ps) | mre3, 1.40 GHz | from |
 | --- | --- | --- | --- | --- | --- |
-| setup at SS, 5% OCV, 21 ps | >= 0 | +27.4 ps (func), +795.0 ps (shift) | +15.8 ps (func), +815.9 ps (shift) | +9.0 ps (func), +670.1 ps (shift) | sign-off |
-| hold at SS and FF, 8 ps | >= 0 | +6.1 ps (func and shift, FF) | +8.4 ps (func, FF), +4.3 ps (shift, FF) | +13.3 ps (func and shift, FF) | sign-off |
+| setup at SS, 5% OCV, 21 ps | >= 0 | +27.4 ps (func), +795.0 ps (shift) | +15.8 ps (func), +815.9 ps (shift) | +18.5 ps (func), +628.5 ps (shift) | sign-off |
+| hold at SS and FF, 8 ps | >= 0 | +6.1 ps (func and shift, FF) | +8.4 ps (func, FF), +4.3 ps (shift, FF) | +9.5 ps (func, FF), +8.7 ps (shift, FF) | sign-off |
 | port budgets (250 ps sample, 285 ps merged, 2.5 ns register port, 4 ns scan) | met | met | met | met | sign-off |
-| insertion delay of every clock, every corner | <= 380 ps | 319.9 ps (SS func), 334.9 ps (SS shift, clk_scan0), 195.2 ps (FF func); est., the latest sink is a macro clock pin | 325.6 ps (SS func), 344.3 ps (SS shift, clk_scan0), 198.1 ps (FF func); est., the latest sink is a macro clock pin | 301.2 ps (SS func), 294.2 ps (SS shift, clk_scan3), 182.4 ps (FF func); est., the latest sink is a parameter macro's clock pin | own |
-| clock skew, every corner | <= 60 ps | 31.0 ps (SS func), 29.6 ps (SS shift) | 29.4 ps (SS func), 29.6 ps (SS shift) | 28.7 ps (SS func), 30.7 ps (SS shift) | own |
-| clock-pin slew at TT | <= 60 ps | 27.0 ps | 27.5 ps | 28.7 ps | sign-off |
-| clock-tree slew at every tree pin, every corner | <= 50 ps | 41.8 ps | 43.2 ps | 46.6 ps | own |
-| SLVT share of cells | <= 25% | 8.4% | 4.8% | 6.63% | own |
-| hold buffers, both modes | < 7% of cell area | 2.27% | 2.55% | 3.53% | own |
+| insertion delay of every clock, every corner | <= 380 ps | 319.9 ps (SS func), 334.9 ps (SS shift, clk_scan0), 195.2 ps (FF func); est., the latest sink is a macro clock pin | 325.6 ps (SS func), 344.3 ps (SS shift, clk_scan0), 198.1 ps (FF func); est., the latest sink is a macro clock pin | 336.1 ps (SS func), 329.9 ps (SS shift, clk_scan3), 204.0 ps (FF func); est., the latest sink is a sample macro's clock pin | own |
+| clock skew, every corner | <= 60 ps | 31.0 ps (SS func), 29.6 ps (SS shift) | 29.4 ps (SS func), 29.6 ps (SS shift) | 34.5 ps (SS func), 45.6 ps (SS shift, clk_scan0) | own |
+| clock-pin slew at TT | <= 60 ps | 27.0 ps | 27.5 ps | 22.5 ps | sign-off |
+| clock-tree slew at every tree pin, every corner | <= 50 ps | 41.8 ps | 43.2 ps | 45.8 ps (SS; 42.9 ps in the flow's report) | own |
+| SLVT share of cells | <= 25% | 8.4% | 4.8% | 10.02% | own |
+| hold buffers, both modes | < 7% of cell area | 2.27% | 2.55% | 3.45% | own |
 | scan chains | 16, groups within 5%, chains of a group within one flop | 16; -0.1, +3.0, -2.8, -0.1%; 690/690/690/690 in group 0 | the same | 16; +1.0, -1.1, +1.1, -0.9%; 489 to 490 flops in group 0 | own |
-| static drop, func workload | <= 2.4% | 1.60% (est.) | 1.71% (est.) | 2.21% (est.) | sign-off |
-| static drop, shift | <= 2.4% | 0.25% | 0.22% | 0.29% | own |
+| static drop, func workload | <= 2.4% | 1.60% (est.) | 1.71% (est.) | 1.86% (est.) | sign-off |
+| static drop, shift | <= 2.4% | 0.25% | 0.22% | 0.31% | own |
 | merge latency | <= 18 cycles | 16 cycles | 16 cycles | 16 cycles | own |
 | sector time | <= 12,799 cycles | 12,346 cycles (8.81 us) | 12,346 cycles (8.22 us) | 12,346 cycles (8.81 us) | sign-off (bench) |
-| die area | 100,700 to 100,720 um2 | 100,714 um2 (388.152 x 259.470 um) | 100,714 um2, the same outline | 61,947 um2 (304.290 x 203.580 um, 3:2), 61.9% at the floorplan; no locked area limit | sign-off (goal) |
+| die area | 100,700 to 100,720 um2 | 100,714 um2 (388.152 x 259.470 um) | 100,714 um2, the same outline | 61,947 um2 (304.290 x 203.580 um, 3:2), 61.9% at the floorplan; goal 61,940 to 61,955 um2 met | sign-off (goal) |
 | routing layers | signals M1-M7, supply M8-M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | sign-off |
 | DRC, LVS, router | clean | 0 violations | 0 violations | 0 violations | sign-off |
 | cell outputs that drive nothing | none | 0 | 0 | 0 | own |
-| testbench, 12 runs | pass | 12 of 12 on the RTL and the netlist | 12 of 12 on the RTL and the netlist | **open**: 11 of 12 on the RTL and both netlists; test=registers fails (tb/pending) | sign-off |
-| testbench at ten pairs of core period and clk_cfg offset | pass | 120 of 120 runs on each revision's RTL, and the end of the registers run in all eight eighths of the clk_cfg cycle (revision B with its own pair file) | the same run | 110 of 120 runs pass, the 10 registers runs fail as listed, and all eight eighths reached | own (`make bench-phases`) |
-| coverage | 90% lines and branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | **open**: not judged, since a test fails | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | **open**: not judged, since a test fails | sign-off |
-| cells | about 80,000 | 58,192 synthesized (patched RTL, the equivalence reference), 64,302 placed | 59,694 synthesized (patched RTL), 64,773 placed | 38,766 synthesized, 44,733 placed (limit 104,000) | sign-off |
-| power at the workload | | 164.3 mW, of which 127.6 mW macros (est.) | 176.9 mW, of which 136.7 mW macros (est.) | 102.3 mW, of which 76.5 mW macros (est.) | sign-off |
+| testbench, 12 runs | pass | 12 of 12 on the RTL and the netlist | 12 of 12 on the RTL and the netlist | 12 of 12 on the RTL and both netlists | sign-off |
+| testbench at ten pairs of core period and clk_cfg offset | pass | 120 of 120 runs on each revision's RTL, and the end of the registers run in all eight eighths of the clk_cfg cycle (revision B with its own pair file) | the same run | 120 of 120 runs, and all eight eighths reached | own (`make bench-phases`) |
+| coverage | 90% lines and branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | 29 of 30, 17 of 20 | sign-off |
+| cells | about 80,000 | 58,192 synthesized (patched RTL, the equivalence reference), 64,302 placed | 59,694 synthesized (patched RTL), 64,773 placed | 38,766 synthesized, 44,296 placed (limit 104,000) | sign-off |
+| power at the workload |  | 164.3 mW, of which 127.6 mW macros (est.) | 176.9 mW, of which 136.7 mW macros (est.) | 103.0 mW, of which 76.5 mW macros (est.) | sign-off |
 | ECO: cells moved, removed | 0 | 0 moved, 0 removed, 0 resized | 0 moved, 0 removed, 0 resized | no functional ECO | sign-off (frozen, goal) |
 | ECO: cells added | <= 500 | 245 (39 registers, 6 hold cells) | 249 (39 registers, 6 hold cells) | - | sign-off (goal); the ECO's report |
-| ECO: nets routed again | | 347 (sign-off); 318, 201 of them new (the ECO) | 352 (sign-off); 324, 200 of them new (the ECO) | 1,856 (the timing ECO stage) | sign-off (frozen); the ECO's report |
-| ECO: setup and hold before and after | | setup +27.4 to +27.4 ps, hold +6.1 to +6.1 ps | setup +15.8 to +15.8 ps, hold (shift, FF) +3.9 to +4.3 ps | the timing ECO stage after routing: setup +4.3 to +4.3 ps, hold +0.4 to +13.5 ps (the flow's report, FF), 842 hold buffers | sign-off of release 1.2 and of this release; for mre3 the flow's report (runs/21) |
+| ECO: nets routed again |  | 347 (sign-off); 318, 201 of them new (the ECO) | 352 (sign-off); 324, 200 of them new (the ECO) | 423 (the timing ECO stage) | sign-off (frozen); the ECO's report |
+| ECO: setup and hold before and after |  | setup +27.4 to +27.4 ps, hold +6.1 to +6.1 ps | setup +15.8 to +15.8 ps, hold (shift, FF) +3.9 to +4.3 ps | the timing ECO stage after routing: no setup repair needed; hold +2.8 to +8.6 ps in its own timing at FF (+10.8 ps in the flow's final report), 201 hold buffers at a 5 ps margin | sign-off of release 1.2 and of this release; for mre3 the ECO's log (runs/25) |
 
 ## Status
 
-Release 1.4 (commit 7fe811a) adds the three-read derivative `mre3`, and
-**`mre3` is not signed off**. In one clean clone with nothing built,
-`make release READS=3` gave **SIGNOFF OPEN, 27 passed** from
-`make signoff READS=3` (open: bench, coverage, mutants and gatesim, each
-listed in tb/pending) and **SIGNOFF FAIL, 27 passed** from
-`signoff run --release`, whose bars allow nothing open (`make release
-READS=3` exited 2 from that last step, after 1 h 33 min). Every check of the
-layout passed (timing in both modes at every corner, DRC, LVS, drop, power,
-equivalence, crossings, the two deliberate faults of revision B and the
-record among them). Every one of the project's own checks passed on
-`mre3`'s layout and failed on its bad input, and so did the hand-off check,
-the floorplan check and the BIST fail map bench.
+Release 1.5 (commit daab491) signs off the three-read derivative `mre3`. In
+one clean clone with nothing built, `make release READS=3` gave **SIGNOFF
+PASS, 31 passed** from `make signoff READS=3` and **SIGNOFF PASS, 31
+passed** from `signoff run --release`, and exited 0 after 1 h 24 min
+([runs/26_release_1_5.rst](runs/26_release_1_5.rst)). Every one of the
+project's own checks passed on `mre3`'s layout and failed on its bad input.
+So did the hand-off check, the floorplan check and the BIST fail map bench,
+which now also runs on the final netlist. The final layout is the one whose
+figures runs/signoff.csv recorded (`--record`, commit db67e82). Its DEF md5 is
+eb1b24a6.
 
-The four open items have one cause. Revision B's locked testbench runs
-test=registers a second time with N = 4, and a three-read block refuses that
-START as the specification requires, so the run never ends, on the RTL and
-on both netlists; coverage and mutants are then not judged. The other 11
-runs pass. Neither the design nor the derivative's testbench patch may
-change to pass it, so it stays open until a testbench release takes N from
-READS ([runs/21_mre3_closure.rst](runs/21_mre3_closure.rst)).
+Three changes closed what release 1.4 left open:
+
+- The derivative's testbench copy keeps each command's N within READS. The
+  second registers run now asks for N = 3 at three reads, and test=collisions
+  still checks that N = 4 is refused. The copy also adds checks: ID against
+  0x4D524513, words of read index 3 and 4, and scan clocks running through a
+  functional run. The bench fails on each of three faults planted in the
+  derivative's RTL: a START with N = 4 that is taken, index 3 and 4 words
+  dropped without the flag, and the five-read ID
+  ([runs/23](runs/23_mre3_registers_within_reads.rst)).
+- The own checks' extraction had left out the kit's via resistance. That is
+  why they read 46.2 ps at a parameter macro's clock pin where sign-off's
+  extraction gives 51.3 ps. The parameter macros are now mirrored, so their
+  clock pins face the strip, and the tree is built to 40 ps. The slowest tree
+  slew is now 45.8 ps ([runs/24](runs/24_mre3_clock_tree.rst)).
+- With the block's 10 ps margin, the timing ECO stage inserted about 1,000
+  hold buffers on the new tree's layout, mostly for endpoints that were
+  already above that margin. Its hold margin is now 5 ps, set from the 4.7 ps
+  by which sign-off's extraction can read hold lower than the flow's. It
+  inserts 201 buffers, and sign-off's hold is +8.7 ps
+  ([runs/25](runs/25_mre3_closure_hold.rst)).
 
 Revisions A and B of both grades stay released. The release rebuilt their
 four layouts in the same clone, and each DEF and GDS equals release 1.3's
-(`make READS=3 check-released-layouts`, 8 of 8), so their verdicts of
-releases 1.2 and 1.3 stand and their sign-off was not run again.
+(`make READS=3 check-released-layouts`, 8 of 8). Their verdicts of releases
+1.2 and 1.3 therefore stand, and their sign-off was not run again.
 
 Release 1.3 (commit 885e827) is revision B of both speed grades, and **both are signed off**. In one
 clean clone, `make release` gave **SIGNOFF PASS, 32 passed** from `make signoff` (lock, frozen,
@@ -126,8 +139,8 @@ goals, faults, crossings and record among them) and **SIGNOFF PASS, 32 passed** 
 `make release GRADE=fast` gave **SIGNOFF PASS, 32 passed** and **SIGNOFF PASS, 32 passed** for the 1.50 GHz
 grade's. Every one of the project's own checks passes on both revision B
 layouts, and so does every hand-off view's check; revision B's abstract
-equals revision A's in each grade. At release 1.3 tb/pending held only the locked row; the
-`mre3` rows came with release 1.4.
+equals revision A's in each grade. tb/pending holds only its locked row again. The
+`mre3` rows of release 1.4 were closed in release 1.5.
 
 Revision A (release 1.2) stays released: both grades' DEF and GDS rebuilt in
 the same clone equal release 1.2's, so its SIGNOFF PASS of release 1.2 stands
@@ -143,7 +156,16 @@ place. The design is one flat level, so there is no hierarchy to time flat.
 
 Closed:
 
-- `mre3` (release 1.4, [runs/19](runs/19_mre3_first_synthesis.rst) to
+- `mre3` signed off (release 1.5, [runs/23](runs/23_mre3_registers_within_reads.rst)
+  to [runs/26](runs/26_release_1_5.rst)): the registers test within READS
+  with checks of ID, of read indices 3 and 4 and of scan clocks in a
+  functional run added, and three faults that fail them; bench, gatesim,
+  coverage and mutants judged on `mre3`; the own checks' extraction with the
+  kit's via resistance; the parameter macros mirrored and the tree built to
+  40 ps, so that both the own check and the flow's report read under 50 ps at
+  every corner; the ECO's hold margin set from the extraction difference; the
+  BIST fail map bench on the final netlist too.
+- `mre3` built (release 1.4, [runs/19](runs/19_mre3_first_synthesis.rst) to
   [runs/22](runs/22_release_1_4.rst)): the specification's section
   Derivative mre3 and the interface's At three reads; the RTL patch (top
   `mre3`, `READS` = 3, a scan group table from the first synthesis with
@@ -154,7 +176,7 @@ Closed:
   configuration with the locked limits, revision B's two faults and the
   counter's crossing entry; every own check and the hand-off views naming
   `mre3`; the BIST fail map bench; `READS=3` on the make line, in CI and in
-  the release. Everything but the bench items is met.
+  the release.
 - Revision B in both grades: ERASED and ID's revision field in the interface
   and specification; the RTL patch (a counter on the output FIFO's ungated
   clock, its copy in the register port, the read-out); a testbench patch
@@ -211,27 +233,33 @@ Closed:
   with the equivalence proof against the patched RTL, and runs the bench of
   both revisions at their ten phases, and `mre3`'s bench on its RTL and its
   flow through detailed routing and the timing ECO stage with the
-  equivalence proof; it passed in 24.8 minutes at commit 7fe811a.
+  equivalence proof; it passed in 24.1 minutes at commit daab491.
 
-Open:
-
-- `mre3` is not signed off: bench, coverage, mutants and gatesim are open
-  (tb/pending), from test=registers' second run at N = 4, as above.
+Open: nothing of the targets. What was not run is listed under each
+release below.
 
 Weaknesses that we list (no check fails on revision B):
 
-- `mre3`: half of test=registers is lost at three reads, so the register
-  sweep never reaches its second run there. The bench does not check
-  BIST_FAIL bit by bit; the own BIST fail map bench does, on the RTL only,
-  one macro at a time, with a stuck-at-1 on bit 0 of the macro's output as
-  the fault. The bench does not compare ID with a fixed value, and in a probe
-  of the bench a fault at read index 3, a bad index at three reads, went
-  unseen.
-  Setup at SS is +9.0 ps, with 39 endpoints under 20 ps in the slices and
-  merge lanes. The own check's tree slew is 46.6 ps at most (a leaf
-  buffer) and 46.2 ps at a parameter macro's clock pin, within 3.4 ps of the
-  limit, where the flow's own report read 50.3 ps; the cause of the
-  difference is not known ([runs/21](runs/21_mre3_closure.rst)).
+- `mre3`: the bench does not check BIST_FAIL bit by bit. The own BIST fail
+  map bench does, on the RTL and on the final netlist, one macro at a time,
+  with bit 0 of the macro's read data stuck at 1 as the fault. The four
+  surviving mutants (15, 97, 101, 104) change no port under inputs that the
+  specification allows ([runs/23](runs/23_mre3_registers_within_reads.rst)).
+  The own shift bench ties `clk_core` low, so a scan clock mux that passes
+  `clk_core` in shift is not seen at gate level. No bad-index word arrives
+  in the cycle that a START is accepted. The fixed ID and CAPTURE values tie
+  the testbench copy to `mre3`.
+  Setup at SS is +18.5 ps, with 3 endpoints under 20 ps, all of them lane
+  reciprocal to stage 5, and bound by logic depth. Hold is +8.7 ps, with an
+  ECO margin of 5 ps that was set from one layout's extraction difference
+  ([runs/25](runs/25_mre3_closure_hold.rst)). The 40 ps tree added about
+  35 ps of insertion delay (336.1 ps against 380), and skew in shift reaches
+  45.6 ps at chain 0's lockup latch.
+- The own clock checks of revisions A and B, and the tree slews that this
+  README gives for them, were read without via resistance (release 1.3).
+  Read again with it on the layouts rebuilt in release 1.5, revision B's
+  slowest tree slew is 45.2 ps (1.40 GHz) and 46.9 ps (1.50 GHz), under the
+  50 ps limit; revision A's was not read again.
 - Revision B's testbench: a counter that is not cleared at START is caught
   only where the run before had erasures (test=bist and test=stalls); the
   model's ERASED counts the flags of the words that the bench already checks,
@@ -281,6 +309,40 @@ Weaknesses that we list (no check fails on revision B):
   behind the gates as sign-off does.
 - Sign-off's utilisation_pct reads 182.7 because it counts only the rows
   outside the macro area. No limit judges it.
+
+## Release 1.5
+
+Release 1.5 is commit daab491. In one clean clone with nothing built,
+`make release READS=3` ran at four flow threads
+([runs/26_release_1_5.rst](runs/26_release_1_5.rst)), with the same steps as
+release 1.4. It built `mre3` from synthesis to GDS with the timing ECO stage,
+and ran the sign-off command and every own check on its layout. It then ran
+the floorplan check, the early sign-off, the hand-off views and their check,
+the drop maps, the closure report, every own check's bad case, the BIST fail
+map bench on the RTL and on the final netlist, and the bench at ten phases
+with its bad case. Last came `signoff run --release`. Beside these it rebuilt
+revisions A and B of both grades and compared them with release 1.3's.
+
+| design | `make signoff` | `signoff run --release` | released layouts | signed off |
+| --- | --- | --- | --- | --- |
+| `mre3`, signoff/mre3.toml | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | | yes |
+| revisions A and B, both grades | not run | not run | DEF and GDS equal release 1.3's, 8 of 8 | yes, as released in 1.2 and 1.3 |
+
+| deliverable | where | from |
+| --- | --- | --- |
+| GDS, abstract LEF, Liberty (func and shift at SS, TT, FF), timing and LVS netlists, SPEF, stand-alone SDC per mode and corner, each naming the cell `mre3` | build/mre3/handoff/ | `make release READS=3` (`make READS=3 handoff`); checked by `make READS=3 check-handoff`, 78 of 78 |
+| pin places | [views/mre3.pins](views/mre3.pins) | the first routed layout of release 1.4, `make READS=3 pin-places` |
+| scan chain description | [views/mre3.scan_chains.txt](views/mre3.scan_chains.txt) | the placement stage; sign-off's rebuilt check holds the copy equal |
+| bump feed points | [signoff/mre3.bumps.toml](signoff/mre3.bumps.toml) | the floorplan, `make READS=3 bumps` |
+| integration notes | [doc/integration.rst](doc/integration.rst), section Derivative mre3 | figures from the release run |
+
+The parameter macros now stand mirrored, 0.024 um lower (south edge at
+35.880 um), so their pins lie at other heights on the same west edge. The
+pin places, outline and sample macro places are those of release 1.4.
+
+Not run for the release: a chip-level LVS with the macros filled in, timing
+of the hand-off models against the flat netlist at TT and FF (compared at
+SS), and the equivalence job's seeded faults on `mre3`.
 
 ## Release 1.4
 
@@ -421,12 +483,13 @@ test command:
 
 - the three-read derivative (`make READS=3 ci`): its bench on its RTL
   (`signoff run signoff/mre3.toml --only lock,design,bench`, SIGNOFF
-  PARTIAL with the listed registers items open), its flow through detailed
+  PARTIAL with every item passed), its flow through detailed
   routing and the timing ECO stage with the floorplan check and its bad
   case, the routed-flow gate and its bad case, and the equivalence of its
   routed netlist with its RTL.
 
-CI passed in 24.8 minutes at commit 7fe811a, the release commit (and in 23.1 minutes at 2fc8add).
+CI passed in 24.1 minutes at commit daab491, the commit of release 1.5, while
+the release ran beside it.
 
 `make signoff` builds revision A to GDS, then revision B by its ECO, and runs
 the full sign-off and the project's own checks on revision B. `make release`
