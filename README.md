@@ -489,7 +489,8 @@ test command:
   routed netlist with its RTL.
 
 CI passed in 24.1 minutes at commit daab491, the commit of release 1.5, while
-the release ran beside it.
+the release ran beside it, and in 19.4 minutes at 2771da9, whose changes
+after daab491 are documents and run records.
 
 `make signoff` builds revision A to GDS, then revision B by its ECO, and runs
 the full sign-off and the project's own checks on revision B. `make release`
