@@ -201,3 +201,6 @@ ci: mre3-tree
 	+$(MRE3_MAKE) synth floorplan place timing check-floorplan test-check-floorplan
 	$(MAKE) READS=3 layout
 	+$(MRE3_MAKE) check-route test-check-route equiv
+
+# REVISION C
+include mre3_revc.mk
