@@ -43,6 +43,8 @@ set bump_point_step 2.0             ;# feed points along each M9 strap under a p
 # PLACEMENT
 set placement_density 0.60
 set port_buffer BUFx3_ASAP7_75t_L
+set spare_pitch 25.0                 ;# um between spare clusters
+set spare_offset 4.0                 ;# um from the core's corner, for two cluster rows in the 32.8 um logic strip
 
 # CLOCK TREE
 set clock_layers M5-M7
