@@ -47,17 +47,39 @@ check [expr {$hold_share < $hold_limit}] [format "hold buffers: %d, %.1f um2, %.
   $hold_cells $hold_area [expr {100 * $hold_share}] [expr {100 * $hold_limit}]]
 
 # OUTPUTS THAT DRIVE NOTHING
+# Spare cells drive nothing until a metal-only change uses them, and the cells that such a change
+# replaced keep their place and inputs with the output left open. Both are exempt, the second by
+# the change's own list.
+set replaced [dict create]
+if {[info exists env(CHECK_REPLACED)] && [file exists $env(CHECK_REPLACED)]} {
+  set file [open $env(CHECK_REPLACED)]
+  foreach name [split [read $file] \n] {
+    if {$name ne ""} { dict set replaced $name 1 }
+  }
+  close $file
+}
 set unloaded {}
+set spare_outputs 0
+set replaced_outputs 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![is_standard_cell [$inst getMaster]]} continue
+  set exempt [expr {[string match spare_* [$inst getName]] ? "spare" : ([dict exists $replaced [$inst getName]] ? "replaced" : "")}]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-      lappend unloaded "[$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName])"
+      if {$exempt eq "spare"} {
+        incr spare_outputs
+      } elseif {$exempt eq "replaced"} {
+        incr replaced_outputs
+      } else {
+        lappend unloaded "[$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName])"
+      }
     }
   }
 }
+puts "NOTE  exempt as spare cells (named spare_): $spare_outputs outputs that drive nothing"
+puts "NOTE  exempt as replaced by the metal-only change ([dict size $replaced] listed): $replaced_outputs outputs that drive nothing"
 foreach output [lrange $unloaded 0 19] { puts "NOTE  drives nothing: $output" }
 check [expr {[llength $unloaded] == 0}] "cell outputs that drive nothing: [llength $unloaded]"
 

@@ -214,14 +214,61 @@ if {[file exists $unscanned_file]} {
   close $file
 }
 set stray {}
+set spare_flops 0
 foreach name $plain_flops {
+  if {[string match spare_* $name]} {
+    incr spare_flops
+    continue
+  }
   set known 0
   foreach prefix $prefixes {
     if {[string first "$prefix." $name] == 0} { set known 1 }
   }
   if {!$known} { lappend stray $name }
 }
+puts "NOTE  spare flops (named spare_), on no chain by design: $spare_flops"
 check [expr {[llength $stray] == 0}] "plain flops outside the synchronizers: [llength $stray] [lrange $stray 0 2]"
+
+# SPARE CELLS NEAR THE REGISTER PORT
+# A change of the register port is made on spares within 30 um of its status flops and of the
+# read data flops behind its read multiplexer, so at least two clusters must stand that close.
+set clusters [dict create]
+foreach inst $cells {
+  if {![regexp {^(spare_\d+)_} [plain_name $inst] -> cluster]} continue
+  set box [$inst getBBox]
+  dict lappend clusters $cluster [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc centre_of {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+if {[dict size $clusters] && $stage ne "floorplan"} {
+  set status {}
+  set read_data {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set point [list [microns [$box xMin]] [microns [$box yMin]]]
+    if {[string match {u_regs.status_*} [plain_name $inst]]} { lappend status $point }
+    if {[string match {u_regs.rdata*} [plain_name $inst]]} { lappend read_data $point }
+  }
+  set status [centre_of $status]
+  set read_data [centre_of $read_data]
+  set near {}
+  dict for {cluster points} $clusters {
+    lassign [centre_of $points] x y
+    set reach [expr {max(hypot($x - [lindex $status 0], $y - [lindex $status 1]), hypot($x - [lindex $read_data 0], $y - [lindex $read_data 1]))}]
+    lappend near [list $cluster $reach]
+  }
+  set near [lsort -real -index 1 $near]
+  foreach entry [lrange $near 0 3] {
+    puts [format "NOTE  %s: %.1f um from the register port's status flops or read data flops, whichever is farther" {*}$entry]
+  }
+  set within [llength [lmap entry $near { if {[lindex $entry 1] <= 30.0} { set entry } else continue }]]
+  check [expr {$within >= 2}] [format "spare clusters within 30 um of the register port: %d of %d (nearest %.1f and %.1f um)" \
+    $within [dict size $clusters] [lindex $near 0 1] [lindex $near 1 1]]
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

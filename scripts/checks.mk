@@ -76,7 +76,7 @@ test-check-clock-slew: $(PARASITIC_FILES)
 
 # CELL MIX
 check-cells:
-	CHECK_DEF=$(CHECKED_DEF) CHECK_HOLD_LIST=$(CHECK_BUILD)/hold_cells.txt $(RUN_CHECK) $(CHECKS)/cells.log $(CHECK_OPENROAD) scripts/check_cells.tcl
+	CHECK_DEF=$(CHECKED_DEF) CHECK_HOLD_LIST=$(CHECK_BUILD)/hold_cells.txt CHECK_REPLACED=$(CHECK_BUILD)/eco_replaced.txt $(RUN_CHECK) $(CHECKS)/cells.log $(CHECK_OPENROAD) scripts/check_cells.tcl
 
 # The unloaded buffer must fail the count of outputs that drive nothing and nothing else.
 test-check-cells:
