@@ -4,6 +4,7 @@ set def_file $env(CHECK_DEF)
 set stage [expr {[info exists env(CHECK_STAGE)] ? $env(CHECK_STAGE) : "floorplan"}]
 foreach lef $lef_files { read_lef $lef }
 read_def $def_file
+if {[info exists env(CHECK_EDIT)]} { source $env(CHECK_EDIT) }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
