@@ -20,7 +20,7 @@ MRE3_TREE := $(MRE3)/tree
 MRE3_CHECKS := build/checks_mre3
 MRE3_DESIGN := $(MRE3)/design.json
 MRE3_SIGNOFF := signoff run -j 7 signoff/mre3.toml
-MRE3_TREE_FILES := Makefile project.mk handoff.mk revision_b.mk \
+MRE3_TREE_FILES := Makefile project.mk handoff.mk revision_b.mk mre3_revc.mk \
   $(sort $(wildcard flow/* tools/* scripts/* constraints/*))
 MRE3_TREE_SOURCES := $(MRE3_TREE_FILES) mre3/flow.patch tools/mre3.patch mre3/settings.tcl
 MRE3_RTL_SOURCES := $(sort $(wildcard rtl/*.v)) eco/rtl.patch mre3/rtl.patch

@@ -2,6 +2,92 @@
 # COMMAND operation 3 (CLEAR), made as a metal-only change on mre3's base with spare cells. Its RTL
 # and testbench are the derivative's copies with mre3/revc_rtl.patch and mre3/revc_tb.patch
 # applied after the derivative's own patches, in build/mre3_revc.
+ifeq ($(MRE3_TREE_RUN),1)
+# IN THE DERIVATIVE'S TREE
+# make -f Makefile -f mre3_revc.mk in build/mre3/tree, beside the block's rules with DESIGN=mre3,
+# whose base layout is build/mre3.
+REVC := build/mre3_revc
+REVC_RTL_FILES = $(sort $(wildcard $(REVC)/rtl/*.v))
+
+.PHONY: revc-synth revc-eco revc-gds revc-report revc-equiv revc-check-route
+
+# SYNTHESIS OF THE REVISION C RTL
+# The equivalence reference, never placed.
+revc-synth: $(REVC)/synth.v
+
+$(REVC)/synth.stamp: FORCE
+	$(call content_stamp,$(REVC_RTL_FILES) $(filter-out $(RTL),$(SYNTH_INPUTS)),READS=$(READS))
+
+$(REVC)/synth.v: $(REVC)/synth.stamp
+	$(SYNTHESIS) $(REVC) $(READS) $(REVC_RTL_FILES) > $(REVC)/logs/synth.log 2>&1
+	@grep -A3 "design hierarchy" $(REVC)/synth_cells.rpt | grep cells
+
+# METAL-ONLY ECO
+# The change is made on spare gates of the base's final database; the changed nets are routed in
+# a session of their own, where every other net is held, and spliced into the edited layout.
+# The floorplan, feed points, chains and hold cell list stay the base's.
+REVC_ECO_INPUTS := $(BUILD)/final.odb flow/eco_clear.tcl flow/eco_clear_route.tcl flow/eco_splice.py \
+  flow/eco_clear_finish.tcl $(CONSTRAINTS) flow/kit.tcl flow/settings.tcl flow/setup.tcl
+REVC_ECO_FILES := final.odb final.def eco_edit.odb eco_edit.def eco_routed.def eco_nets.txt eco_replaced.txt \
+  eco_spares.txt eco_report.txt eco_drc.rpt eco_check_drc.rpt eco_antenna.rpt
+
+revc-eco: $(REVC)/final.def
+
+$(REVC)/eco.stamp: $(BUILD)/final.def FORCE
+	$(call content_stamp,$(REVC_ECO_INPUTS))
+
+$(REVC)/final.def: $(REVC)/eco.stamp
+	rm -f $(addprefix $(REVC)/,$(REVC_ECO_FILES))
+	ECO_BUILD=$(REVC) $(LAYOUT) flow/eco_clear.tcl > $(REVC)/logs/eco_edit.log 2>&1
+	ECO_BUILD=$(REVC) $(LAYOUT) flow/eco_clear_route.tcl > $(REVC)/logs/eco_route.log 2>&1
+	python3 flow/eco_splice.py $(REVC)/eco_edit.def $(REVC)/eco_routed.def $(REVC)/eco_nets.txt $@.tmp \
+	  > $(REVC)/logs/eco_splice.log 2>&1
+	mv $@.tmp $@
+	ECO_BUILD=$(REVC) $(LAYOUT) flow/eco_clear_finish.tcl > $(REVC)/logs/eco_finish.log 2>&1
+	cp $(BUILD)/floorplan.def $(BUILD)/power_sources.toml $(BUILD)/scan_chains.txt $(BUILD)/hold_cells.txt \
+	  $(BUILD)/unscanned.txt $(REVC)/
+	@touch $@
+	@tail -4 $(REVC)/eco_report.txt
+
+# LAYOUT STREAM
+revc-gds: $(REVC)/final.gds
+
+$(REVC)/final.gds: $(REVC)/final.def flow/gds.py
+	FLOW_BUILD=$(REVC) python3 flow/gds.py > $(REVC)/logs/gds.log 2>&1
+	@tail -1 $(REVC)/logs/gds.log
+
+# REPORTS
+# As the base's, with the ECO's own rule check in place of the routing stage's reports.
+revc-report: $(REVC)/final_report.txt
+
+$(REVC)/final_report.txt: $(REVC)/final.def $(CONSTRAINTS) $(FINAL_REPORTS)
+	@for run in func:SS shift:SS func:FF shift:FF; do \
+	  FLOW_BUILD=$(REVC) FLOW_MODE=$${run%:*} FLOW_CORNER=$${run#*:} $(LAYOUT) flow/report_final.tcl \
+	    > $(REVC)/logs/report_$${run%:*}_$${run#*:}.log 2>&1 || exit 1; \
+	done
+	@for corner in SS TT FF; do \
+	  FLOW_BUILD=$(REVC) FLOW_STAGE=final FLOW_CORNER=$$corner $(LAYOUT) flow/report_clock.tcl \
+	    > $(REVC)/logs/report_clock_$$corner.log 2>&1 || exit 1; \
+	done
+	FLOW_BUILD=$(REVC) $(LAYOUT) flow/report_cells.tcl > $(REVC)/logs/report_cells.log 2>&1
+	@{ for run in func_SS shift_SS func_FF shift_FF; do echo "$$run"; head -4 $(REVC)/final_timing_$$run.rpt; done; \
+	   for corner in SS TT FF; do head -7 $(REVC)/final_clock_$$corner.rpt; done; \
+	   cat $(REVC)/final_cells.rpt; \
+	   echo "global route overflow: $$(cat $(REVC)/eco_congestion.rpt 2>/dev/null | wc -l) congestion report lines"; \
+	   echo "router violations: $$(grep -ci 'violation type' $(REVC)/eco_check_drc.rpt)"; \
+	   echo "antenna report lines: $$(cat $(REVC)/eco_antenna.rpt | wc -l)"; } > $@
+	@cat $@
+
+revc-check-route: $(REVC)/final_report.txt
+	tclsh scripts/check_route.tcl $(REVC)/final_report.txt
+
+# EQUIVALENCE
+# The ECO's netlist against the revision C RTL, with scan held off.
+revc-equiv: $(REVC)/final.def
+	FLOW_BUILD=$(REVC) FLOW_STAGE=final $(LAYOUT) flow/write_netlist.tcl > $(REVC)/logs/write_netlist.log 2>&1
+	$(EQUIVALENCE_RUN) $(REVC)/final.v $(REVC)/synth_stages build/equiv_mre3_revc $(REVC_RTL_FILES)
+
+else
 REVC := build/mre3_revc
 REVC_CHECKS := build/checks_mre3_revc
 REVC_DESIGN := $(REVC)/design.json
@@ -51,3 +137,51 @@ revc-mutants: revc-sources
 
 revc-coverage: revc-sources
 	$(REVC_SIGNOFF) --only lock,design,bench,coverage --out build/signoff_coverage_mre3_revc
+
+# FLOW IN THE TREE
+# The revision C rules above run in the derivative's tree beside the block's, and the own checks
+# take revision C's layout, RTL and output folders from these settings.
+REVC_SETTINGS := CHECK_BUILD=$(REVC) CHECKS=$(REVC_CHECKS) CHECK_RTL=$(REVC)/rtl \
+  SIGNOFF_IR=build/signoff_full_mre3_revc/ir HANDOFF_CHECK=build/handoff_check_mre3_revc
+REVC_MAKE := $(MRE3_MAKE) -f Makefile -f mre3_revc.mk $(REVC_SETTINGS)
+
+.PHONY: revc-layout revc-equiv revc-own-checks revc-test-own-checks signoff-revision-c revc-signoff-command \
+  revc-release-steps revc-ci
+
+# The base must be laid out to the end of its timing ECO stage, whose database is its final one.
+revc-layout: mre3-tree revc-sources
+	cmp -s $(MRE3)/final.def $(MRE3)/eco.def || $(MAKE) READS=3 layout
+	+$(REVC_MAKE) revc-synth revc-eco revc-gds revc-report
+
+revc-equiv: revc-layout
+	+$(REVC_MAKE) revc-equiv
+
+revc-signoff-command: revc-sources
+	$(REVC_SIGNOFF) --out build/signoff_full_mre3_revc
+
+# OWN CHECKS ON REVISION C
+# The block's own checks and the BIST fail map on revision C's layout and final netlist.
+revc-own-checks: revc-layout
+	+$(REVC_MAKE) own-checks
+	$(MAKE) READS=3 MRE3_CHECKS=$(REVC_CHECKS) 'MRE3_MAKE=$(REVC_MAKE)' check-bist-map-netlist
+
+revc-test-own-checks: revc-layout
+	+$(REVC_MAKE) test-own-checks
+
+# SIGN-OFF OF REVISION C
+signoff-revision-c: revc-layout
+	$(MAKE) READS=3 revc-signoff-command
+	$(MAKE) READS=3 revc-own-checks
+
+revc-release-steps: signoff-revision-c
+	+$(REVC_MAKE) revc-check-route revc-equiv
+	$(MAKE) READS=3 revc-test-own-checks
+
+# CONTINUOUS INTEGRATION
+# Revision C's bench on its RTL, its ECO on the base's routed layout with the routed-flow gate,
+# and the equivalence proof of its netlist.
+revc-ci: revc-sources
+	$(REVC_SIGNOFF) --only lock,design,bench --out build/signoff_ci_mre3_revc
+	$(MAKE) READS=3 revc-layout
+	+$(REVC_MAKE) revc-check-route revc-equiv
+endif

@@ -65,3 +65,6 @@ foreach vt {L SL} {
 
 # TIMING ECO
 set eco_hold_margin 5               ;# ps, on extracted wires; sign-off's extraction reads hold up to 4.7 ps lower at FF
+
+# METAL-ONLY ECO
+set eco_layers M2-M4                ;# the changed nets' layers; V4 and above stay as in the base
