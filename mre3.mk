@@ -133,6 +133,7 @@ layout: mre3-tree
 signoff: layout
 	$(MAKE) READS=3 signoff-command
 	$(MAKE) READS=3 own-checks
+	$(MAKE) READS=3 signoff-revision-c
 
 signoff-command: mre3-tree
 	$(MRE3_SIGNOFF) --out build/signoff_full_mre3
@@ -172,6 +173,18 @@ check-released-layouts:
 	wait $$fast || { echo "1.50 GHz layouts did not build: build/released_layouts/fast.log"; status=1; }; \
 	exit $$status
 	$(RUN_CHECK) build/released_layouts/digests.log python3 scripts/layout_digest.py views/released_layouts.digests
+	$(MAKE) READS=3 released-clock-checks
+
+# The own clock check on each released layout, with the extraction's via resistance.
+.PHONY: released-clock-checks
+released-clock-checks:
+	$(MAKE) READS=5 GRADE=standard check-clocks > build/released_layouts/clocks_standard.log 2>&1 & standard=$$!; \
+	$(MAKE) READS=5 GRADE=fast check-clocks > build/released_layouts/clocks_fast.log 2>&1 & fast=$$!; \
+	status=0; wait $$standard || status=1; wait $$fast || status=1; \
+	$(MAKE) READS=5 GRADE=standard revb-check-clocks > build/released_layouts/clocks_standard_revb.log 2>&1 & standard=$$!; \
+	$(MAKE) READS=5 GRADE=fast revb-check-clocks > build/released_layouts/clocks_fast_revb.log 2>&1 & fast=$$!; \
+	wait $$standard || status=1; wait $$fast || status=1; \
+	grep -h 'clock slew\|^FAIL\|STOPPED' build/released_layouts/clocks_*.log; exit $$status
 
 # RELEASE
 # The released layouts build in the background from the start, beside the derivative's steps:
@@ -192,6 +205,8 @@ release-steps: signoff
 	$(MAKE) READS=3 early
 	+$(MRE3_MAKE) test-check-floorplan test-check-route test-check-handoff
 	$(MAKE) READS=3 test-own-checks bench-phases test-bench-phases
+	$(MAKE) READS=3 revc-release-steps
+	$(REVC_SIGNOFF) --release --out build/signoff_release_mre3_revc
 
 # CONTINUOUS INTEGRATION
 # The bench on the derivative's RTL, its flow through detailed routing with the routed-flow gate,
@@ -201,6 +216,7 @@ ci: mre3-tree
 	+$(MRE3_MAKE) synth floorplan place timing check-floorplan test-check-floorplan
 	$(MAKE) READS=3 layout
 	+$(MRE3_MAKE) check-route test-check-route equiv
+	$(MAKE) READS=3 revc-ci
 
 # REVISION C
 include mre3_revc.mk

@@ -196,3 +196,9 @@ revb-lef-compare-grades:
 # detailed routing with its router and slack gate, and the equivalence proof against the patched RTL.
 ci-revision-b: revb-bench
 	$(MAKE) revb-check-route revb-equiv
+
+# OWN CLOCK CHECK
+# On revision B's layout alone, as the release reads it on every released layout.
+.PHONY: revb-check-clocks
+revb-check-clocks:
+	$(MAKE) $(REVB_SETTINGS) check-clocks
