@@ -76,17 +76,18 @@ Registers
 Addresses are register numbers. An address not listed reads 0 and ignores
 writes, and a write to a read-only register is acknowledged and ignored.
 Revision B adds ERASED and sets the revision field of ID. In revision A,
-address 0x07 is unlisted and reads 0, and ID reads 0x4D524505 at READS = 5;
-in revision B ID reads 0x4D524515.
+address 0x07 is unlisted and reads 0, and ID reads 0x4D524505 at READS = 5.
+In revision B ID reads 0x4D524515. Revision C exists for ``mre3`` alone and
+adds the COMMAND operation CLEAR (see `Revision C of mre3`_).
 
 =======  ============  ======  ===========  ==================================================
 addr     name          access  reset        content
 =======  ============  ======  ===========  ==================================================
 0x00     ID            RO      0x4D524500   bits 31:8 "MRE", bits 7:4 revision (0 for A, 1
-                                 + 16 rev    for B), bits 2:0 READS
+                                 + 16 rev    for B, 2 for C), bits 2:0 READS
                                  + READS
-0x01     COMMAND       WO      -            bits 1:0 operation (1 START, 2 BIST, 0 and 3 none),
-                                            bits 6:4 N
+0x01     COMMAND       WO      -            bits 1:0 operation (1 START, 2 BIST, 3 CLEAR in
+                                            revision C, otherwise none), bits 6:4 N
 0x02     STATUS        RO      0x00000000   see below
 0x03     THRESHOLD     RW      0x0000040C   bits 7:0 asperity threshold T, bits 10:8 dropout
                                             fraction F
@@ -147,7 +148,9 @@ then:
   about four ``clk_cfg`` cycles after the write.
 
 An accepted command ends with DONE, or with ABORTED if the core is reset first.
-BUSY falls at either. A COMMAND write with operation 0 or 3 changes nothing.
+BUSY falls at either. A COMMAND write with operation 0 changes nothing. So does
+operation 3 in revisions A and B, which includes ``mre3`` of release 1.5 and
+the base of release 1.6. In revision C operation 3 is CLEAR.
 
 At three reads
 --------------
@@ -159,7 +162,8 @@ those of revision B at five reads, except for what belongs to reads 3 and 4:
 ==================  ========================================================
 register or port    at three reads
 ==================  ========================================================
-ID (0x00)           reads 0x4D524513, revision 1 and READS = 3
+ID (0x00)           reads 0x4D524513, revision 1 and READS = 3, and
+                    0x4D524523 in revision C
 COUNT_3, COUNT_4    read 0 (0x0B and 0x0C)
 MASKED_3, MASKED_4  read 0 (0x13 and 0x14)
 BIST_FAIL (0x05)    bits 8:0 sample macros, bit 3r+m for macro m of read r,
@@ -176,8 +180,52 @@ STATUS (0x02)       bits 10:8 hold N from 1 to 3
 A BIST tests the 12 macros, and BIST_PASS is set when none of their fail bits
 is set.
 
+Revision C of mre3
+------------------
+
+Revision C of ``mre3`` (release 1.6) lets software clear the event flags of
+STATUS without starting a command, so that several tasks that poll STATUS
+can tell a new event from an old one. It changes two things at the register
+port, and every other port, register and timing stays as in ``mre3`` with
+revision B's function:
+
+==================  ===========================  ===========================
+register            revision B                   revision C
+==================  ===========================  ===========================
+ID (0x00)           0x4D524513                   0x4D524523, bits 7:4 = 2
+COMMAND operation   0 and 3 change nothing       0 changes nothing, 3 is
+                                                 CLEAR
+==================  ===========================  ===========================
+
+A COMMAND write with operation 3 (CLEAR) clears DONE, REFUSED, ABORTED and
+BIST_PASS at the rising edge of ``clk_cfg`` that sees its request, as a START
+or BIST write does, and does nothing else:
+
+- It is never sent to the core and never refused, so it neither raises BUSY
+  nor sets REFUSED.
+- It is taken while BUSY is set and while CORE_RESET is set.
+- BUSY, CORE_RESET, LAST_BIST, N, THRESHOLD and every result copy (COUNT,
+  CAPTURE, MASKED, SEGMAP, CYCLES, ERASED and BIST_FAIL) keep their values.
+  Bits 6:4 of the write are ignored.
+- A command that is running, or still in its handshake with the core, goes
+  on. It ends with DONE or ABORTED as before, or sets REFUSED if the core
+  refuses it.
+
+An end, abort or refusal by the core at the same edge as the CLEAR wins, and
+its flag stays set. A CLEAR therefore removes only events seen at earlier
+edges, and no event is lost to it. A STATUS read after the CLEAR returns the
+four flags clear unless an event has set one since. Its request is seen two
+edges after the CLEAR's at the earliest, when the flags have already changed.
+
+Note that a CLEAR after a passing BIST leaves LAST_BIST set and BIST_FAIL at
+0 while BIST_PASS reads 0. Software that needs a BIST's verdict reads it with
+DONE, before it clears the flags.
+
 Collisions
 ----------
+
+Rows that name CLEAR hold for revision C of ``mre3`` alone. Every other
+row holds for every revision.
 
 ===================================================  ================================================
 case                                                 outcome
@@ -186,6 +234,28 @@ sample word offered during a run or BIST             not taken: ``smp_ready`` is
 sample word in the cycle a START is accepted         taken, stored and counted in that run
 START or BIST written while BUSY                     REFUSED at once; the running command goes on
 START or BIST written while the core is in reset     REFUSED at once
+START or BIST written, in every revision             clears DONE, REFUSED, ABORTED and BIST_PASS at
+                                                     the write, then runs or is refused as STATUS
+                                                     gives
+COMMAND operation 0, or 3 before revision C          acknowledged, and changes nothing
+CLEAR on an idle block                               the four flags clear, BUSY stays low and the
+                                                     core sees no request
+CLEAR, then START                                    the START is taken like any other, so it runs
+                                                     on an idle block and is refused while BUSY or
+                                                     CORE_RESET is set
+CLEAR while BUSY                                     the four flags clear and BUSY stays set, and
+                                                     the command ends with DONE or ABORTED, or
+                                                     REFUSED by the core, as before
+CLEAR while the core is in reset                     taken and never refused, the four flags clear
+                                                     (ABORTED of that reset too) and CORE_RESET
+                                                     stays set
+CLEAR at the edge of an end, abort or refusal        that event's flag stays set, and the other
+                                                     flags clear
+register port reset during a CLEAR's access          the CLEAR may or may not be taken and its
+                                                     acknowledge may not come, and every register
+                                                     then reads its reset value
+STATUS read right after a CLEAR                      the four flags clear, unless an event has set
+                                                     one since
 START with N = 0 or N > READS                        refused by the core, REFUSED
 START after a register port reset, during a run      refused by the core, REFUSED
 BIST after a register port reset, during a run       refused by the core, REFUSED, never BIST_PASS
