@@ -19,7 +19,10 @@ the test structures and the physical plan.
 Release 1.2 is revision A. Revision B, release 1.3, adds one result register,
 ERASED, and the revision field of ID by a functional ECO on each grade's
 routed layout (see `Revision B`_). Everything else in this document holds for
-both revisions.
+both revisions. Revision C, release 1.6, belongs to the derivative ``mre3``
+alone. It adds the COMMAND operation CLEAR by a change in metal on the
+derivative's base, which from that release holds spare cells (see
+`Revision C of mre3`_).
 
 Sizing parameter
 ----------------
@@ -612,7 +615,8 @@ RTL freeze
 
 The RTL is frozen at commit c22cba2. A later change to rtl/ needs a reason
 from a report, a review or a failing test, given in its commit. Revision B
-leaves rtl/ as it is and carries its change as a patch in eco/.
+leaves rtl/ as it is and carries its change as a patch in eco/, and so do the
+derivative ``mre3`` and its revision C, in mre3/.
 
 Speed grades
 ------------
@@ -962,3 +966,175 @@ at SS in the builder's wire model, for at most 50 ps on the extracted tree:
 the via stacks that the model leaves out added up to 5 ps on long nets. Each
 macro buffer hangs from a trunk buffer beside its leaf's parent, and that
 trunk buffer is a ``BUFx8``, whose small input loads the builder's net least.
+
+Revision C of mre3
+------------------
+
+Revision C gives COMMAND operation 3 the meaning CLEAR and sets ID bits 7:4
+to 2, so that ID reads 0x4D524523. It applies to ``mre3`` only, and is made in
+metal alone on the derivative's base. The released bases of ``mre``
+(revisions A and B, both grades) hold no spare cells and stay as released.
+
+Need
+~~~~
+
+The drive's firmware polls STATUS from more than one task. DONE, REFUSED,
+ABORTED and BIST_PASS stay set until the next START or BIST write, so a task
+that polls later cannot tell a new event from an old one without starting a
+command. With CLEAR, a task clears the four flags once it has read them. The
+interface description gives the function in its section Revision C of mre3,
+and the outcome of CLEAR against every other request in its collisions table.
+
+Register port
+~~~~~~~~~~~~~
+
+In the base, one clear net (``command_clear``, a COMMAND write of START or
+BIST) clears the four flags and also builds the send to the core
+(``command_send = command_clear & ~status_busy & ~reset_seen``) and the refusal at
+the write. Widening that net to CLEAR would send an idle block's CLEAR to the
+core. The core refuses operation 3, so REFUSED would be set about four
+``clk_cfg`` cycles later, and a START that another task wrote in that window
+would be refused (the design review, finding R31).
+
+The four flags therefore get a clear net of their own, ``flags_clear``, a
+COMMAND write of START, BIST or CLEAR. The send and the refusal at the write
+keep ``command_clear``, so they stay with START and BIST alone. Each flag
+keeps its set terms ahead of the clear, so an end, abort or refusal at the
+CLEAR's edge leaves its flag set. The change has three cones, all in the
+``clk_cfg`` domain with its 5 ns period:
+
+- the decode of operation 3 and the new clear net;
+- the hold term of each of the four flags, which takes the new net;
+- ID's read path, in which bit 4 goes from 1 to 0 and bit 5 from 0 to 1.
+
+Sized from the base netlist, they need about 10 to 20 gates and no flop.
+
+The RTL change is ``mre3/revc_rtl.patch``, which make applies to a copy in
+``build/mre3_revc`` after ``eco/rtl.patch`` and ``mre3/rtl.patch``. The
+testbench change, ``mre3/revc_tb.patch``, follows the derivative's testbench
+patch in the same way. It changes exactly the checks of the changed function
+(operation 3, which no longer changes nothing, and ID's value) and adds checks
+of CLEAR. It removes or loosens no other check, as the locked pending row
+says.
+
+Spare cells
+~~~~~~~~~~~
+
+A derivative's base layers are its costly masks. We put spare cells into
+``mre3``'s base before those masks are fixed, so that the next change can be
+made in metal alone, as it would be once the base masks were made. Revision C
+is that change.
+
+The base with spares is ``mre3`` as before, with the same level, locked
+limits, outline, macro places and pin file. It is laid out, closed and signed
+off again, and it supersedes release 1.5's layout, which stays buildable from
+that release's commit, daab491.
+
+About 1% of the cells are spares. At the 38,766 synthesized cells of release
+1.5 that is about 390 cells, or 26 clusters of 15. The clusters stand on a
+grid of about 25 um over the placement rows outside the macros and their
+halos, which the placement stage finds by query of the rows and blockages
+rather than by fixed coordinates. Those rows cover about 14,300 um2:
+
+- the logic strip, 302 x 32.8 um, up to y = 33.9 um;
+- the east region above it, 26 x 168.6 um after the 4 um halo.
+
+One cluster per 625 um2 gives about 23 clusters and 345 cells, 0.9% of the
+cells.
+
+Every spare is LVT, which the Vt mix leaves free, at x1 drive (x2 for the
+buffer), the smallest that the flow allows since it bars the xp sizes. A
+cluster holds:
+
+==========  =====  ====================
+cell        count  width in the kit (um)
+==========  =====  ====================
+NAND2       4      0.324
+NOR2        2      0.324
+inverter    2      0.162
+AOI22       1      0.540
+OAI22       1      0.540
+XOR2        1      0.648
+BUFx2       1      0.270
+flop        1      1.080
+TIEHI       1      0.162
+TIELO       1      0.162
+==========  =====  ====================
+
+That is 5.67 um of row, or 1.53 um2, a cluster. The 23 clusters add about
+35 um2, 0.5% of the 6,740 um2 of cells of release 1.5 (runs/26), and raise
+the utilization by less than 0.1 point, so the outline holds.
+
+The register port stands in the strip by the south pins, at about x = 229 to
+248 um, since the derivative's floorplan moved it there from the east region.
+At least two clusters must stand within 30 um of its status flops and read
+multiplexer. They are placed by query of the register port's instances, and
+the floorplan check reports their distance (the design review, finding R33).
+Two clusters hold 24 gates, against the 10 to 20 of revision C.
+
+The placement stage builds the spares as follows:
+
+- They are created after global placement and legalized with the design.
+  Their names start with ``spare_`` and name their cluster.
+- A gate's inputs are tied to its cluster's TIEHI or TIELO, and the gate is
+  dont_touch, so repair neither removes nor sizes it.
+- The flop is left free for the clock tree builder. Its D is tied low and its
+  clock pin joins the ungated tree of the domain around it, ``clk_cfg`` in the
+  register port's area and ``clk_core`` elsewhere, so in shift it takes the
+  group's scan clock. A change in metal cannot add a clock buffer, so a spare
+  flop must already be a sink of the built tree.
+- Spare flops are on no scan chain.
+- Every spare output is unloaded.
+
+The project's own checks that would count the spares (cell outputs that drive
+nothing, flops outside a chain and the balance of the scan groups) exempt
+cells named ``spare_`` and nothing else, with that reason, and report how
+many they exempted.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The ECO script starts from the base's final routed database, after its timing
+ECO stage, and writes revision C's into its own folder:
+
+- It maps the change onto spare gates of the nearest clusters, which it finds
+  by query.
+- The base cells that the change replaces keep their place and inputs, and
+  their outputs are left unloaded. The ECO writes a list of them, and the own
+  checks exempt them by that list, with that reason.
+- Spare inputs leave their tie cells for the new nets.
+- Only the changed nets are routed, on M1 to M4, with every other net held.
+  Without the hold an incremental route also moves neighbouring nets and the
+  clock trunks (revision B at 1.40 GHz: 347 nets routed again by sign-off's
+  count, against the 318 of its ECO), which would shift the tree slew and the
+  arrivals given to the chip (the design review, finding R32).
+
+No cell is added, removed, moved or resized, the fill stays, and the clock
+tree is unchanged in cells and wires. V4 to M9 are unchanged, since they
+carry the clock trunks (M5 to M7) and the grid's straps (M5 to M9). Only
+signal wires and vias on M1 to M4 change. Note that no hold buffer can be
+added either, so hold on a changed path rests on the spare gates and wires
+that the ECO uses. The kit has no antenna diode, so antenna rules are met by
+routing, as in every layout so far.
+
+The reference for equivalence is the synthesized revision C RTL.
+
+Sign-off
+~~~~~~~~
+
+Revision C signs off as the level ``mre3_revc``. Its configuration,
+``signoff/mre3_revc.toml``, includes the locked ``signoff/mre3_revc.limits.toml``,
+which holds ``mre3``'s limits. Its [frozen] table starts from the base's final
+database. It keeps the ports, pins, pin order, outline, placement, base layers
+and clock tree, and holds the layers V4 to M9. The ECO's own goals are no cell
+added, removed, moved or resized, and no more nets routed again than the
+ECO's list of changed nets. The faults planted for the bench are:
+
+- a CLEAR that sets REFUSED;
+- a CLEAR that clears BUSY;
+- operation 3 ignored;
+- ID left at revision 1.
+
+Every target of the block holds for revision C as for the base. The own
+checks, the shift simulation through every chain and the BIST on the
+netlist run on revision C's layout and netlist.
