@@ -6,7 +6,8 @@ through it: ordinary operation, limits, errors and mode changes, and the
 budgets. A second review of the plan added S1 to S4, and the review of
 revision B, the ERASED register by functional ECO, added R21 to R24, and the
 review of the three-read derivative ``mre3`` added R25 to R29, and its
-first release run added R30. Each
+first release run added R30. The review of revision C of ``mre3``, CLEAR by
+a metal-only change on a base with spare cells, added R31 to R33. Each
 finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The result column gives the
 outcome in release 1.2, commit f33871a (runs/16), which ran every covering test
@@ -15,7 +16,8 @@ Where a result gives two figures, they are those of the 1.40 GHz and the
 1.50 GHz grade. R21 to R24 concern revision B, and their outcome is that of
 release 1.3, commit 885e827 (runs/18). R25 to R30 concern ``mre3``, and their
 outcome is that of release 1.5, commit daab491 (runs/26), in which ``mre3``
-is signed off.
+is signed off. R31 to R33 concern revision C, and their outcome will be that
+of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -400,3 +402,49 @@ is signed off.
        N = 4 fails test=collisions in sign-off's faults check, and so do a
        fault at read index 3 and 4 and the five-read ID, each caught by a
        check that the copy adds (runs/23, runs/26)
+   * - R31
+     - The register port builds the send to the core from the same clear net
+       as the four flags (``command_send = command_clear & ~status_busy &
+       ~reset_seen``). Widened to every non-zero operation, as the plan first
+       said, that net sends an idle block's CLEAR to the core. BUSY rises, the
+       core refuses operation 3, REFUSED is set about four ``clk_cfg`` cycles
+       later, and a START that another task writes in that window is refused.
+     - high
+     - The four flags get a clear net of their own, the COMMAND write with a
+       non-zero operation. The send and the refusal at the write keep the
+       START and BIST writes. The change is three cones, sized from the base
+       netlist (the specification, section Revision C of mre3).
+     - The revision C bench: a CLEAR on an idle block leaves BUSY low and
+       REFUSED clear, and a START right after it runs. The planted fault that
+       sets REFUSED on CLEAR.
+     - release 1.6: FIGURE
+   * - R32
+     - An incremental detailed route also moves neighbouring nets and the
+       clock trunks (revision B at 1.40 GHz: 347 nets routed again by
+       sign-off's count against the ECO's 318). The [frozen] clock-tree item
+       compares cells, places and sinks but not wires, and the plan held only
+       V7 to M9, while the grid has straps on M5 to M7 and the trunks run
+       there. A moved trunk would pass sign-off and shift the tree slew,
+       which has 4.2 ps of margin, and the arrivals given to the chip.
+     - high
+     - Only the changed nets are routed, on M1 to M4, with every other net
+       held. [frozen] holds V4 to M9, and the nets routed again are capped at
+       the ECO's own list of changed nets.
+     - Sign-off's frozen check (base layers, clock tree, held layers), its
+       count of nets routed again against the ECO's list, and the own clock
+       check before and after the ECO.
+     - release 1.6: FIGURE
+   * - R33
+     - The plan put the register port's two clusters south of the east
+       region. The derivative's floorplan had moved the register port into
+       the strip by the south pins (about x = 229 to 248 um), while the east
+       column starts at about x = 273 um, so those clusters would stand 30 to
+       75 um from the status flops and read multiplexer, and the ECO's nets
+       would run through the busiest part of the strip.
+     - medium
+     - The clusters near the register port are placed by query of its
+       instances, within 30 um of its status flops and read multiplexer, and
+       the floorplan check reports that distance.
+     - The floorplan check's distance report on the base, and the ECO's
+       report of each new net's length.
+     - release 1.6: FIGURE
