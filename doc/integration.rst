@@ -12,7 +12,9 @@ staggered shift clocks. What it does at its ports and registers is given in
 the interface description. The block has two revisions, A (release 1.2) and
 B (release 1.3), with the same ports, pins and outline (see `Revisions`_).
 The three-read derivative ``mre3`` is a block of its own, with its own
-outline and pins (see `Derivative mre3`_).
+outline and pins (see `Derivative mre3`_). From release 1.6 its base holds
+spare cells, and its revision C is a change in metal on that base (see
+`Spare cells and revision C of mre3`_).
 
 The figures below are revision A's. They come from release 1.2, commit
 f33871a (runs/16), which ran revision A's release for the 1.40 GHz grade and
@@ -206,6 +208,9 @@ A's own sign-off and release are ``make signoff-revision-a`` and
 ``make release-revision-a``. The figures of these notes are revision A's, and
 revision B's come from its own release run on its layouts.
 
+Neither revision holds spare cells, so a change to ``mre`` cannot be made in
+metal alone (see `Spare cells and revision C of mre3`_).
+
 Derivative mre3
 ---------------
 
@@ -216,12 +221,14 @@ it beside ``mre``. Its ports, their widths and their timing budgets are the
 block's, and what differs at the register port (ID 0x4D524513, the fields of
 reads 3 and 4, the BIST_FAIL and CAPTURE bits that read 0) is in the
 interface description, section At three reads. It is built at the 1.40 GHz
-grade alone (``make READS=3``; ``GRADE=fast`` stops with a message). The
-figures in this section come from ``make release READS=3`` in one clean clone
-of commit 7fe811a (runs/22). ``mre3`` is not signed off in that release: the
-sign-off command left its bench, coverage, mutants and gate-level items open,
-because the registers run of the locked testbench asks for four reads (see
-the README).
+grade alone (``make READS=3``; ``GRADE=fast`` stops with a message).
+
+The figures in this section are those of release 1.5's layout, from
+``make release READS=3`` in one clean clone of commit daab491 (runs/26), in
+which ``mre3`` is signed off. The length of signal wire is release 1.4's
+(runs/21). Release 1.6 replaces that layout with a base that holds spare
+cells, on the same outline, macro places and pins, and the figures of that
+base stand in `Spare cells and revision C of mre3`_.
 
 Outline. Positions are in um from the south-west corner of the die:
 
@@ -268,35 +275,35 @@ floorplan, and ``views/mre3.pins`` holds their places as written from the
 first routed layout, so later builds keep them. Spans from the first to the
 last pin of a group:
 
-==================  ====  =====  ====  ===================
-ports               bits  layer  edge  span (um)
-==================  ====  =====  ====  ===================
-smp_data            36    M4     west  y 30.924 to 34.476
-smp_valid           1     M4     west  y 33.420
-smp_start           1     M4     west  y 33.516
-smp_ready           1     M4     west  y 34.572
-smp_read            3     M4     west  y 34.668 to 34.860
-mrg_data            48    M4     east  y 17.676 to 34.668
-mrg_valid           1     M4     east  y 34.764
-mrg_ready           1     M4     east  y 34.860
-cfg_wdata[31:11]    21    M5     south x 0.780 to 2.700
-scan_in             16    M5     south x 2.796 to 3.852 (0 to 5, 10 to 15) and 303.180 to 303.468 (6 to 9)
-clk_core            1     M5     south x 152.124
-clk_scan1, 2, 0     3     M5     south x 227.532 to 228.396
-cfg_rdata           32    M5     south x 228.588 to 238.956
-clk_cfg             1     M5     south x 228.684
-scan_mode           1     M5     south x 231.468
-clk_scan3           1     M5     south x 232.140
-cfg_addr            8     M5     south x 232.908 to 237.132
-cfg_we              1     M5     south x 239.244
-cfg_req             1     M5     south x 242.892
-rst_cfg_n           1     M5     south x 243.372
-rst_core_n          1     M5     south x 244.332
-cfg_wdata[10:0]     11    M5     south x 245.484 to 247.980
-cfg_ack             1     M5     south x 245.772
-scan_out            16    M5     south x 249.036 to 251.244
-scan_en             1     M5     south x 254.604
-==================  ====  =====  ====  ===================
+==================  ====  =====  =====  ===================
+ports               bits  layer  edge   span (um)
+==================  ====  =====  =====  ===================
+smp_data            36    M4     west   y 30.924 to 34.476
+smp_valid           1     M4     west   y 33.420
+smp_start           1     M4     west   y 33.516
+smp_ready           1     M4     west   y 34.572
+smp_read            3     M4     west   y 34.668 to 34.860
+mrg_data            48    M4     east   y 17.676 to 34.668
+mrg_valid           1     M4     east   y 34.764
+mrg_ready           1     M4     east   y 34.860
+cfg_wdata[31:11]    21    M5     south  x 0.780 to 2.700
+scan_in             16    M5     south  x 2.796 to 3.852 (0 to 5, 10 to 15) and 303.180 to 303.468 (6 to 9)
+clk_core            1     M5     south  x 152.124
+clk_scan1, 2, 0     3     M5     south  x 227.532 to 228.396
+cfg_rdata           32    M5     south  x 228.588 to 238.956
+clk_cfg             1     M5     south  x 228.684
+scan_mode           1     M5     south  x 231.468
+clk_scan3           1     M5     south  x 232.140
+cfg_addr            8     M5     south  x 232.908 to 237.132
+cfg_we              1     M5     south  x 239.244
+cfg_req             1     M5     south  x 242.892
+rst_cfg_n           1     M5     south  x 243.372
+rst_core_n          1     M5     south  x 244.332
+cfg_wdata[10:0]     11    M5     south  x 245.484 to 247.980
+cfg_ack             1     M5     south  x 245.772
+scan_out            16    M5     south  x 249.036 to 251.244
+scan_en             1     M5     south  x 254.604
+==================  ====  =====  =====  ===================
 
 As in the block, ``cfg_wdata[31:11]`` is not read inside and may be tied
 low.
@@ -333,6 +340,91 @@ files`_ with ``mre3`` in place of ``mre``: ``mre3.gds``, ``mre3.lef``,
 ``mre3``. In the release run the hand-off check loaded each of them once and
 passed all 78 of its checks in 14 sessions, and no port slack of a model or
 stand-alone SDC was more than 5 ps better than the flat netlist's.
+
+Spare cells and revision C of mre3
+----------------------------------
+
+From release 1.6, ``mre3``'s base holds spare cells, so that a later change
+can be made in metal alone once the base masks are made. The base keeps
+release 1.5's outline, macro places, pin places (``views/mre3.pins``) and
+limits. Release 1.6 lays it out and signs it off again (FIGURE), and it
+supersedes release 1.5's layout, which stays buildable from commit daab491.
+The chip takes every hand-off view of the base from release 1.6.
+
+About 1% of the cells are spares. They stand in clusters of 15 on a grid of
+about 25 um over the placement rows of the logic strip and the east region,
+never in the macros' halos or pin channels, and at least two clusters stand
+within 30 um of the register port's status flops and read multiplexer. A
+cluster holds four NAND2, two NOR2, two inverters, an AOI22, an OAI22, an
+XOR2, a BUFx2, one flop, a TIEHI and a TIELO, all LVT at x1 drive (x2 for the
+buffer). The specification, section Revision C of mre3, derives these
+numbers.
+
+Every spare gate has its inputs tied to its cluster's tie cells and drives
+nothing. Each spare flop has its D tied low and its clock on the ungated tree
+around it (``clk_cfg`` near the register port, ``clk_core`` elsewhere, and the
+group's scan clock in shift). Spare flops are on no scan chain, so the scan
+chain description, the chain lengths and the shift cycles are unchanged by
+them. The instance names of the spares start with ``spare_``.
+
+The base with spares, from the release 1.6 run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - release 1.6 base
+   * - spare clusters and spare cells
+     - FIGURE
+   * - distance of the two clusters nearest the register port's status
+       flops and read multiplexer
+     - FIGURE
+   * - mean clock arrival at the registers at SS, ``clk_core`` and
+       ``clk_cfg``
+     - FIGURE
+   * - insertion delay of ``clk_core`` at SS, TT and FF, skew and slowest
+       tree slew
+     - FIGURE
+   * - power at the workload, static drop in func and in shift
+     - FIGURE
+
+The chip's clock must be built for the arrivals of the release that it
+holds.
+
+Revision C of ``mre3`` adds the COMMAND operation CLEAR and reads ID bits
+7:4 as 2 (0x4D524523). The interface description, section Revision C of
+mre3, gives its function. It is made as a metal-only ECO on the base's final
+routed layout:
+
+- The change is mapped onto spare gates of the nearest clusters. The base
+  cells that it replaces keep their place and inputs, and their outputs are
+  left unloaded.
+- Only the changed nets are routed, as signal wires and vias on M1 to M4.
+  Every other net is held.
+- No cell is added, removed, moved or resized, the fill stays, and the clock
+  tree is unchanged in cells and wires.
+- V4 to M9 are unchanged, and with them the clock trunks and the supply grid.
+
+Nothing changes at the boundary. The abstract, the pins and their places,
+the outline and the macro places are the base's, so the chip holds revision
+C in the same place with the same wiring, and the bumps and their feed points
+(``signoff/mre3.bumps.toml``) stay as they are. Inside the block only signal
+wires and vias on M1 to M4 change, so a chip whose base masks are made needs
+new masks of M1 to M4 and the vias between them, and no other. The clock tree is the
+base's, so the arrivals above hold for revision C too. No flop is added or
+moved, so the scan chain description is the base's.
+
+Revision C's GDS, netlists, SPEF and timing models belong to it alone, and
+the chip must take them all from the same revision. Software tells the
+revisions apart by ID bits 7:4 and should read ID before it relies on CLEAR.
+On the base (revision B's function) operation 3 changes nothing, so a CLEAR
+written there is acknowledged and leaves the four flags set.
+
+The bases of ``mre``, revisions A and B of both speed grades, hold no spare
+cells and stay as released. A metal-only change is therefore not possible in
+them. A change to ``mre`` needs new cells, and with them new base masks, as
+revision B did.
 
 Outline and layers
 ------------------
