@@ -1005,7 +1005,7 @@ CLEAR's edge leaves its flag set. The change has three cones, all in the
 
 - the decode of operation 3 and the new clear net;
 - the hold term of each of the four flags, which takes the new net;
-- ID's read path, in which bit 4 goes from 1 to 0 and bit 5 from 0 to 1.
+- the read path of ID, in which bit 4 goes from 1 to 0 and bit 5 from 0 to 1.
 
 Sized from the base netlist, they need about 10 to 20 gates and no flop.
 
@@ -1021,14 +1021,14 @@ Spare cells
 ~~~~~~~~~~~
 
 A derivative's base layers are its costly masks. We put spare cells into
-``mre3``'s base before those masks are fixed, so that the next change can be
+the base of ``mre3`` before those masks are fixed, so that the next change can be
 made in metal alone, as it would be once the base masks were made. Revision C
 is that change.
 
 The base with spares is ``mre3`` as before, with the same level, locked
 limits, outline, macro places and pin file. It is laid out, closed and signed
-off again, and it supersedes release 1.5's layout, which stays buildable from
-that release's commit, daab491.
+off again, and it supersedes the layout of release 1.5, which stays buildable
+from commit daab491.
 
 About 1% of the cells are spares. At the 38,766 synthesized cells of release
 1.5 that is about 390 cells, or 26 clusters of 15. The clusters stand on a
@@ -1066,7 +1066,7 @@ That is 5.67 um of row, or 1.53 um2, a cluster. The 23 clusters add about
 the utilization by less than 0.1 point, so the outline holds.
 
 The register port stands in the strip by the south pins, at about x = 229 to
-248 um, since the derivative's floorplan moved it there from the east region.
+248 um, since the floorplan of the derivative moved it there from the east region.
 At least two clusters must stand within 30 um of its status flops and read
 multiplexer. They are placed by query of the register port's instances, and
 the floorplan check reports their distance (the design review, finding R33).
@@ -1095,7 +1095,7 @@ Metal-only ECO
 ~~~~~~~~~~~~~~
 
 The ECO script starts from the base's final routed database, after its timing
-ECO stage, and writes revision C's into its own folder:
+ECO stage, and writes the revision C database into a folder of its own:
 
 - It maps the change onto spare gates of the nearest clusters, which it finds
   by query.
@@ -1126,7 +1126,7 @@ Revision C signs off as the level ``mre3_revc``. Its configuration,
 ``signoff/mre3_revc.toml``, includes the locked ``signoff/mre3_revc.limits.toml``,
 which holds ``mre3``'s limits. Its [frozen] table starts from the base's final
 database. It keeps the ports, pins, pin order, outline, placement, base layers
-and clock tree, and holds the layers V4 to M9. The ECO's own goals are no cell
+and clock tree, and holds the layers V4 to M9. The goals of the ECO are no cell
 added, removed, moved or resized, and no more nets routed again than the
 ECO's list of changed nets. The faults planted for the bench are:
 
