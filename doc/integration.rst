@@ -411,9 +411,10 @@ the outline and the macro places are the base's, so the chip holds revision
 C in the same place with the same wiring, and the bumps and their feed points
 (``signoff/mre3.bumps.toml``) stay as they are. Inside the block only signal
 wires and vias on M1 to M4 change, so a chip whose base masks are made needs
-new masks of M1 to M4 and the vias between them, and no other. The clock tree is the
-base's, so the arrivals above hold for revision C too. No flop is added or
-moved, so the scan chain description is the base's.
+new masks of M1 to M4 and the vias between them, and no other. The clock
+tree is the base's in cells and wires, so a chip clock built for the
+arrivals above serves revision C too. No flop is added or moved, so the scan
+chain description is the base's.
 
 Revision C's GDS, netlists, SPEF and timing models belong to it alone, and
 the chip must take them all from the same revision. Software tells the
