@@ -1030,17 +1030,13 @@ limits, outline, macro places and pin file. It is laid out, closed and signed
 off again, and it supersedes the layout of release 1.5, which stays buildable
 from commit daab491.
 
-About 1% of the cells are spares. At the 38,766 synthesized cells of release
-1.5 that is about 390 cells, or 26 clusters of 15. The clusters stand on a
-grid of about 25 um over the placement rows outside the macros and their
-halos, which the placement stage finds by query of the rows and blockages
-rather than by fixed coordinates. Those rows cover about 14,300 um2:
-
-- the logic strip, 302 x 32.8 um, up to y = 33.9 um;
-- the east region above it, 26 x 168.6 um after the 4 um halo.
-
-One cluster per 625 um2 gives about 23 clusters and 345 cells, 0.9% of the
-cells.
+About 1% of the cells are spares, in clusters of 15. The placement stage
+puts a cluster on every point of a 25 um grid that lies on a placement row and
+outside the macros, their halos and the placement blockages, which it finds by
+query of the rows, instances and blockages. The grid starts 4 um inside the
+core's corner, so that the logic strip (302 x 32.8 um, up to y = 33.9 um)
+takes two rows of clusters, at y = 5.1 and 30.1 um. With the east region above
+the strip (x = 280.1 um, six points) that gives 30 grid clusters.
 
 Every spare is LVT, which the Vt mix leaves free, at x1 drive (x2 for the
 buffer), the smallest that the flow allows since it bars the xp sizes. A
@@ -1061,16 +1057,17 @@ TIEHI       1      0.162
 TIELO       1      0.162
 ==========  =====  ====================
 
-That is 5.67 um of row, or 1.53 um2, a cluster. The 23 clusters add about
-35 um2, 0.5% of the 6,740 um2 of cells of release 1.5 (runs/26), and raise
-the utilization by less than 0.1 point, so the outline holds.
-
-The register port stands in the strip by the south pins, at about x = 229 to
-248 um, since the floorplan of the derivative moved it there from the east region.
-At least two clusters must stand within 30 um of its status flops and read
-multiplexer. They are placed by query of the register port's instances, and
-the floorplan check reports their distance (the design review, finding R33).
-Two clusters hold 24 gates, against the 10 to 20 of revision C.
+That is 5.67 um of row, or 1.53 um2, a cluster. The register port stands in
+the strip by the south pins, at about x = 229 to 248 um, since the floorplan of
+the derivative moved it there from the east region. Two more clusters stand
+at the centre of its status flops and at the centre of its read data flops,
+which the placement stage finds by query of the register port's instances, so
+that at least two clusters stand within 30 um of both (the design review,
+finding R33). The floorplan check reports that distance on the placed layout.
+The 32 clusters hold 480 cells, 1.1% of the placed cells, and about 49 um2,
+which raises the utilization by less than 0.1 point, so the outline holds.
+A change of the register port can also use the grid clusters at x = 205, 230
+and 255 um in the strip, which stand within about 25 um of it.
 
 The placement stage builds the spares as follows:
 
@@ -1086,10 +1083,12 @@ The placement stage builds the spares as follows:
 - Spare flops are on no scan chain.
 - Every spare output is unloaded.
 
-The project's own checks that would count the spares (cell outputs that drive
-nothing, flops outside a chain and the balance of the scan groups) exempt
-cells named ``spare_`` and nothing else, with that reason, and report how
-many they exempted.
+The project's own checks that would count the spares exempt cells named
+``spare_`` and nothing else, with that reason, and report how many they
+exempted. These are the count of cell outputs that drive nothing (check of
+the cell mix) and the count of plain flops outside the synchronizers
+(floorplan check). The scan check counts only scan flops, so a spare flop
+never enters its chains or the balance of its groups.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
@@ -1103,7 +1102,10 @@ ECO stage, and writes the revision C database into a folder of its own:
   their outputs are left unloaded. The ECO writes a list of them, and the own
   checks exempt them by that list, with that reason.
 - Spare inputs leave their tie cells for the new nets.
-- Only the changed nets are routed, on M1 to M4, with every other net held.
+- Only the changed nets are routed, on M2 to M4, with every other net held.
+  In a routing session of its own, every other net becomes special, with its
+  wires and vias as fixed shapes, and the changed nets' wiring from that
+  session is spliced into the edited layout.
   Without the hold an incremental route also moves neighbouring nets and the
   clock trunks (revision B at 1.40 GHz: 347 nets routed again by sign-off's
   count, against the 318 of its ECO), which would shift the tree slew and the
