@@ -184,7 +184,7 @@ released-clock-checks:
 	$(MAKE) READS=5 GRADE=standard revb-check-clocks > build/released_layouts/clocks_standard_revb.log 2>&1 & standard=$$!; \
 	$(MAKE) READS=5 GRADE=fast revb-check-clocks > build/released_layouts/clocks_fast_revb.log 2>&1 & fast=$$!; \
 	wait $$standard || status=1; wait $$fast || status=1; \
-	grep -h 'clock slew\|^FAIL\|STOPPED' build/released_layouts/clocks_*.log; exit $$status
+	grep -h 'passed, .* failed\|^FAIL\|STOPPED' build/released_layouts/clocks_*.log; exit $$status
 
 # RELEASE
 # The released layouts build in the background from the start, beside the derivative's steps:
