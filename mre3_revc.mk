@@ -142,7 +142,8 @@ revc-coverage: revc-sources
 # The revision C rules above run in the derivative's tree beside the block's, and the own checks
 # take revision C's layout, RTL and output folders from these settings.
 REVC_SETTINGS := CHECK_BUILD=$(REVC) CHECKS=$(REVC_CHECKS) CHECK_RTL=$(REVC)/rtl \
-  SIGNOFF_IR=build/signoff_full_mre3_revc/ir HANDOFF_CHECK=build/handoff_check_mre3_revc
+  SIGNOFF_IR=build/signoff_full_mre3_revc/ir HANDOFF_CHECK=build/handoff_check_mre3_revc \
+  BENCH_PHASES=build/bench_phases_mre3_revc BENCH_DESIGN=$(REVC_DESIGN)
 REVC_MAKE := $(MRE3_MAKE) -f Makefile -f mre3_revc.mk $(REVC_SETTINGS)
 
 .PHONY: revc-layout revc-equiv revc-own-checks revc-test-own-checks signoff-revision-c revc-signoff-command \
@@ -174,7 +175,7 @@ signoff-revision-c: revc-layout
 	$(MAKE) READS=3 revc-own-checks
 
 revc-release-steps: signoff-revision-c
-	+$(REVC_MAKE) revc-check-route revc-equiv
+	+$(REVC_MAKE) revc-check-route revc-equiv bench-phases
 	$(MAKE) READS=3 revc-test-own-checks
 
 # CONTINUOUS INTEGRATION

@@ -76,7 +76,7 @@ fails = "bench:run/test=collisions"
 [[fault]]
 name = "mre3_revc_clear_sets_refused"
 build = "patch -s -p3 --batch --forward -d build/mre3_revc < tests/faults/mre3_revc_clear_sets_refused.patch"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=collisions"
 
 [[fault]]
 name = "mre3_revc_clear_clears_busy"
@@ -86,7 +86,7 @@ fails = "bench:run/test=registers"
 [[fault]]
 name = "mre3_revc_clear_ignored"
 build = "patch -s -p3 --batch --forward -d build/mre3_revc < tests/faults/mre3_revc_clear_ignored.patch"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=collisions"
 
 [[fault]]
 name = "mre3_revc_id_revision_1"
