@@ -118,7 +118,7 @@ $(REVC)/tb/mre_tb.sv: $(REVC)/tb.stamp
 	cp -r tb $(REVC)/tb
 	patch -s -p1 -d $(REVC) < eco/tb.patch
 	patch -s -p1 -d $(REVC) < mre3/tb.patch
-	if [ -s mre3/revc_tb.patch ]; then patch -s -p1 -d $(REVC) < mre3/revc_tb.patch; fi
+	patch -s -p1 -d $(REVC) < mre3/revc_tb.patch
 
 # SIGN-OFF DESCRIPTION
 # designs/mre3_revc.json is the committed copy, which sign-off's rebuilt check holds to this one.
