@@ -18,19 +18,19 @@ mre,wire_length_um,495695
 mre3,bench_merge_end_ns,22079
 mre3,bench_merge_start_ns,17694
 mre3,bench_sector_cycles,12346
-mre3,cell_area_um2,6739.52
+mre3,cell_area_um2,6824.05
 mre3,core_area_um2,60855
 mre3,die_area_um2,61947.4
 mre3,excepted_endpoints,1507
 mre3,exceptions,14
-mre3,hold_slack_ns,0.008665
+mre3,hold_slack_ns,0.00783
 mre3,max_delays_ns,13.714
 mre3,period_ns,0.714
-mre3,power_mw,103.04
-mre3,setup_slack_ns,0.018498
+mre3,power_mw,103.431
+mre3,setup_slack_ns,0.026514
 mre3,synth_cells,38766
 mre3,timed_endpoints,32459
-mre3,wire_length_um,327417
+mre3,wire_length_um,332349
 mre_fast,bench_merge_end_ns,28786
 mre_fast,bench_merge_start_ns,24696
 mre_fast,bench_sector_cycles,12346
