@@ -174,7 +174,8 @@ signoff-revision-c: revc-layout
 	$(MAKE) READS=3 revc-signoff-command
 	$(MAKE) READS=3 revc-own-checks
 
-revc-release-steps: signoff-revision-c
+# After signoff-revision-c, which make signoff READS=3 runs.
+revc-release-steps:
 	+$(REVC_MAKE) revc-check-route revc-equiv bench-phases
 	$(MAKE) READS=3 revc-test-own-checks
 
