@@ -31,6 +31,22 @@ mre3,setup_slack_ns,0.026514
 mre3,synth_cells,38766
 mre3,timed_endpoints,32459
 mre3,wire_length_um,332349
+mre3_revc,bench_merge_end_ns,22079
+mre3_revc,bench_merge_start_ns,17694
+mre3_revc,bench_sector_cycles,12346
+mre3_revc,cell_area_um2,6824.05
+mre3_revc,core_area_um2,60855
+mre3_revc,die_area_um2,61947.4
+mre3_revc,excepted_endpoints,1507
+mre3_revc,exceptions,14
+mre3_revc,hold_slack_ns,0.00783
+mre3_revc,max_delays_ns,13.714
+mre3_revc,period_ns,0.714
+mre3_revc,power_mw,103.432
+mre3_revc,setup_slack_ns,0.026514
+mre3_revc,synth_cells,38810
+mre3_revc,timed_endpoints,32459
+mre3_revc,wire_length_um,332650
 mre_fast,bench_merge_end_ns,28786
 mre_fast,bench_merge_start_ns,24696
 mre_fast,bench_sector_cycles,12346
