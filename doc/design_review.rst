@@ -417,7 +417,9 @@ of release 1.6.
      - The revision C bench: a CLEAR on an idle block leaves BUSY low and
        REFUSED clear, and a START right after it runs. The planted fault that
        sets REFUSED on CLEAR.
-     - release 1.6: FIGURE
+     - release 1.6: the revision C bench passes its 12 runs on the RTL and
+       on both netlists, and the fault that sets REFUSED on CLEAR fails
+       test=collisions in sign-off's faults check, which caught 8 of 8.
    * - R32
      - An incremental detailed route also moves neighbouring nets and the
        clock trunks (revision B at 1.40 GHz: 347 nets routed again by
@@ -433,7 +435,10 @@ of release 1.6.
      - Sign-off's frozen check (base layers, clock tree, held layers), its
        count of nets routed again against the ECO's list, and the own clock
        check before and after the ECO.
-     - release 1.6: FIGURE
+     - release 1.6: the frozen check passed 17 items with V4 to M9 held, 49 nets
+       routed again against the ECO's 50, all on M1 to M4. The own clock check
+       reads the same tree slew (40.4 ps) and insertion delay (343.5 ps)
+       before and after the ECO, and a skew 0.1 ps lower in shift.
    * - R33
      - The plan put the register port's two clusters south of the east
        region. The derivative's floorplan had moved the register port into
@@ -447,4 +452,7 @@ of release 1.6.
        the floorplan check reports that distance.
      - The floorplan check's distance report on the base, and the ECO's
        report of each new net's length.
-     - release 1.6: FIGURE
+     - release 1.6: clusters 09 and 30 stand 12.8 and 18.8 um from the status
+       flops or read data flops, whichever is farther, and a bad case with the
+       nearby clusters moved away fails that item alone. The ECO's longest
+       new net is 40.3 um.

@@ -376,18 +376,18 @@ The base with spares, from the release 1.6 run:
    * - figure
      - release 1.6 base
    * - spare clusters and spare cells
-     - FIGURE
+     - 32 clusters, 480 cells (1.1% of the placed cells)
    * - distance of the two clusters nearest the register port's status
        flops and read multiplexer
-     - FIGURE
+     - 12.8 um (cluster 09) and 18.8 um (cluster 30)
    * - mean clock arrival at the registers at SS, ``clk_core`` and
        ``clk_cfg``
-     - FIGURE
+     - 311.1 ps (``clk_core``) and 167.7 ps (``clk_cfg``)
    * - insertion delay of ``clk_core`` at SS, TT and FF, skew and slowest
        tree slew
-     - FIGURE
+     - 343.5, 257.0 and 208.4 ps; skew 34.2 ps and tree slew 40.4 ps at SS
    * - power at the workload, static drop in func and in shift
-     - FIGURE
+     - 103.4 mW (est.); 1.74% in func (est.), 0.30% in shift
 
 The chip's clock must be built for the arrivals of the release that it
 holds.

@@ -18,7 +18,7 @@ stand.
      - signed off
      - record
    * - 1.6
-     - FIGURE
+     - 8e0dd25
      - spare cells in ``mre3``'s base, and revision C of ``mre3`` (CLEAR) as
        a metal-only ECO on it
      - FIGURE
@@ -57,7 +57,7 @@ stand.
 Release 1.6
 -----------
 
-Release 1.6 is commit FIGURE, with the run record FIGURE. It does two things
+Release 1.6 is commit 8e0dd25, with the run record runs/29. It does two things
 for ``mre3``:
 
 - Its base gains spare cells, about 1% of the cells in clusters of 15 on a
@@ -83,15 +83,15 @@ design                          ``make signoff``  ``signoff run --release``  sig
 revisions A and B, both grades  FIGURE            FIGURE                     FIGURE
 ==============================  ================  =========================  ==========
 
-=================================================  ======
+=================================================  ======================
 figure                                             value
-=================================================  ======
-spare clusters and spare cells in the base         FIGURE
-nearest clusters to the register port              FIGURE
-spare gates that revision C uses                   FIGURE
-base cells that revision C replaces                FIGURE
-nets routed again, sign-off's count and the ECO's  FIGURE
-=================================================  ======
+=================================================  ======================
+spare clusters and spare cells in the base         32 clusters, 480 cells
+nearest clusters to the register port              12.8 and 18.8 um
+spare gates that revision C uses                   22, in 5 clusters
+base cells that revision C replaces                3 inverters
+nets routed again, sign-off's count and the ECO's  49 and 50
+=================================================  ======================
 
 Not run for the release: FIGURE.
 

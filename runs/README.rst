@@ -62,6 +62,18 @@ run    grade  commit    stage reached        WNS (ps)    TNS (ps)  hold      ove
                         margin 5 ps,
                         sign-off --record
 31     1.40   daab491   mre3: make release   +18.5       0         +8.7      0         0      6,740      26_release_1_5
+32     1.40   9e2a18b   mre3: base with      +26.5       0         +7.8      0         0      6,824      27_mre3_spare_base
+                        spares, GDS with
+                        ECO, sign-off, own
+33     1.40   8614bc6   mre3_revc: ECO,      +21.3       0         +8.5      0         0      6,824      28_mre3_revc_eco (frozen, equivalence
+                        frozen and           (flow)                (flow)                                and routing only)
+                        equivalence
+34     1.40   007e2bf   mre3: sign-off       +26.5       0         +7.8      0         0      6,824      27_mre3_spare_base
+                        --record
+35     1.40   43907fd   mre3_revc: sign-off  +26.5       0         +7.8      0         0      6,824      28_mre3_revc_eco
+                        --record, own
+36     1.40   8e0dd25   mre3 and mre3_revc:  RELEASE                                                     29_release_1_6
+                        make release
 =====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
 
 Runs 17 to 22 are revision B, built by the ECO on the grade's routed layout
@@ -73,6 +85,13 @@ with ideal clocks; their slack is the flow's, at placement. Run 25 is the
 sign-off run that recorded the ``mre3`` rows of runs/signoff.csv (commit
 da7375f), and run 26, the release, built its layout byte for byte. Both
 sign-off runs were SIGNOFF OPEN (runs/21).
+
+Runs 32 to 36 are release 1.6: ``mre3``'s base with spare cells and its
+revision C, which the metal-only ECO makes on that base's routed layout.
+Revision C's area is the base's, since the ECO adds no cell. Runs 32 and 34
+are one layout, built in the working checkout with the flow files of commit
+9e2a18b; run 34 recorded the ``mre3`` rows of runs/signoff.csv. Runs 33 and 35
+are one revision C layout; run 35 recorded the ``mre3_revc`` rows.
 
 Runs 27 to 31 are ``mre3`` in release 1.5. Run 27 read release 1.4's layout
 with the own checks' extraction mended; its slack is that layout's sign-off.

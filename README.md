@@ -43,35 +43,35 @@ macros' typical-only timing and power view, which the constraints derate by
 
 | target | limit | mre, 1.40 GHz (714 ps), revision B | mre, 1.50 GHz (666 ps), revision B | mre3, 1.40 GHz | mre3_revc, 1.40 GHz | from |
 | --- | --- | --- | --- | --- | --- | --- |
-| setup at SS, 5% OCV, 21 ps | >= 0 | +27.4 ps (func), +795.0 ps (shift) | +15.8 ps (func), +815.9 ps (shift) | FIGURE | FIGURE | sign-off |
-| hold at SS and FF, 8 ps | >= 0 | +6.1 ps (func and shift, FF) | +8.4 ps (func, FF), +4.3 ps (shift, FF) | FIGURE | FIGURE | sign-off |
-| port budgets (250 ps sample, 285 ps merged, 2.5 ns register port, 4 ns scan) | met | met | met | FIGURE | FIGURE | sign-off |
-| insertion delay of every clock, every corner | <= 380 ps | 319.9 ps (SS func), 334.9 ps (SS shift, clk_scan0), 195.2 ps (FF func); est., the latest sink is a macro clock pin | 325.6 ps (SS func), 344.3 ps (SS shift, clk_scan0), 198.1 ps (FF func); est., the latest sink is a macro clock pin | FIGURE | FIGURE | own |
-| clock skew, every corner | <= 60 ps | 31.0 ps (SS func), 29.6 ps (SS shift) | 29.4 ps (SS func), 29.6 ps (SS shift) | FIGURE | FIGURE | own |
-| clock-pin slew at TT | <= 60 ps | 27.0 ps | 27.5 ps | FIGURE | FIGURE | sign-off |
-| clock-tree slew at every tree pin, every corner | <= 50 ps | 41.8 ps | 43.2 ps | FIGURE | FIGURE | own |
-| SLVT share of cells | <= 25% | 8.4% | 4.8% | FIGURE | FIGURE | own |
-| hold buffers, both modes | < 7% of cell area | 2.27% | 2.55% | FIGURE | FIGURE | own |
-| scan chains | 16, groups within 5%, chains of a group within one flop | 16; -0.1, +3.0, -2.8, -0.1%; 690/690/690/690 in group 0 | the same | FIGURE | FIGURE | own |
-| static drop, func workload | <= 2.4% | 1.60% (est.) | 1.71% (est.) | FIGURE | FIGURE | sign-off |
-| static drop, shift | <= 2.4% | 0.25% | 0.22% | FIGURE | FIGURE | own |
-| merge latency | <= 18 cycles | 16 cycles | 16 cycles | FIGURE | FIGURE | own |
-| sector time | <= 12,799 cycles | 12,346 cycles (8.81 us) | 12,346 cycles (8.22 us) | FIGURE | FIGURE | sign-off (bench) |
-| die area | 100,700 to 100,720 um2 (mre), 61,940 to 61,955 um2 (mre3) | 100,714 um2 (388.152 x 259.470 um) | 100,714 um2, the same outline | FIGURE | FIGURE | sign-off (goal) |
-| routing layers | signals M1-M7, supply M8-M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | FIGURE | FIGURE | sign-off |
-| DRC, LVS, router | clean | 0 violations | 0 violations | FIGURE | FIGURE | sign-off |
-| cell outputs that drive nothing | none, apart from spares and the cells that an ECO replaced, which are counted | 0 | 0 | FIGURE | FIGURE | own |
-| spare cells | about 1%, two clusters or more within 30 um of the register port's status flops and read multiplexer | none | none | FIGURE | FIGURE | own (floorplan check) |
-| testbench, 12 runs | pass | 12 of 12 on the RTL and the netlist | 12 of 12 on the RTL and the netlist | FIGURE | FIGURE | sign-off |
+| setup at SS, 5% OCV, 21 ps | >= 0 | +27.4 ps (func), +795.0 ps (shift) | +15.8 ps (func), +815.9 ps (shift) | +26.5 ps (func), +648.2 ps (shift) | +26.5 ps (func), +648.2 ps (shift) | sign-off |
+| hold at SS and FF, 8 ps | >= 0 | +6.1 ps (func and shift, FF) | +8.4 ps (func, FF), +4.3 ps (shift, FF) | +7.8 ps (func and shift, FF) | +7.8 ps (func and shift, FF) | sign-off |
+| port budgets (250 ps sample, 285 ps merged, 2.5 ns register port, 4 ns scan) | met | met | met | met | met | sign-off |
+| insertion delay of every clock, every corner | <= 380 ps | 319.9 ps (SS func), 334.9 ps (SS shift, clk_scan0), 195.2 ps (FF func); est., the latest sink is a macro clock pin | 325.6 ps (SS func), 344.3 ps (SS shift, clk_scan0), 198.1 ps (FF func); est., the latest sink is a macro clock pin | 343.5 ps (SS func), 334.3 ps (SS shift), 208.4 ps (FF func); est., the latest sink is a macro clock pin | the same as the base | own |
+| clock skew, every corner | <= 60 ps | 31.0 ps (SS func), 29.6 ps (SS shift) | 29.4 ps (SS func), 29.6 ps (SS shift) | 34.2 ps (SS func), 36.2 ps (SS shift) | 34.2 ps (SS func), 36.1 ps (SS shift) | own |
+| clock-pin slew at TT | <= 60 ps | 27.0 ps | 27.5 ps | 22.3 ps | 22.3 ps | sign-off |
+| clock-tree slew at every tree pin, every corner | <= 50 ps | 41.8 ps | 43.2 ps | 40.4 ps (the flow's report 38.2 ps) | 40.4 ps, the base's | own |
+| SLVT share of cells | <= 25% | 8.4% | 4.8% | 9.94% | 9.94% | own |
+| hold buffers, both modes | < 7% of cell area | 2.27% | 2.55% | 3.56% | 3.56% | own |
+| scan chains | 16, groups within 5%, chains of a group within one flop | 16; -0.1, +3.0, -2.8, -0.1%; 690/690/690/690 in group 0 | the same | 16; +1.0, -1.1, +1.1, -0.9%; chains of a group within one flop | the base's | own |
+| static drop, func workload | <= 2.4% | 1.60% (est.) | 1.71% (est.) | 1.74% (est.) | 1.74% (est.) | sign-off |
+| static drop, shift | <= 2.4% | 0.25% | 0.22% | 0.30% VDD, 0.27% VSS | 0.30% VDD, 0.27% VSS | own |
+| merge latency | <= 18 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | own |
+| sector time | <= 12,799 cycles | 12,346 cycles (8.81 us) | 12,346 cycles (8.22 us) | 12,346 cycles (8.81 us) | 12,346 cycles (8.81 us) | sign-off (bench) |
+| die area | 100,700 to 100,720 um2 (mre), 61,940 to 61,955 um2 (mre3) | 100,714 um2 (388.152 x 259.470 um) | 100,714 um2, the same outline | 61,947 um2 (304.290 x 203.580 um) | 61,947 um2, the base's outline | sign-off (goal) |
+| routing layers | signals M1-M7, supply M8-M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | sign-off |
+| DRC, LVS, router | clean | 0 violations | 0 violations | 0 violations | 0 violations | sign-off |
+| cell outputs that drive nothing | none, apart from spares and the cells that an ECO replaced, which are counted | 0 | 0 | 0 (416 spare outputs counted apart) | 0 (394 spare outputs and 3 replaced inverters counted apart) | own |
+| spare cells | about 1%, two clusters or more within 30 um of the register port's status flops and read multiplexer | none | none | 480 in 32 clusters, 1.1% of placed cells; nearest clusters 12.8 and 18.8 um from the register port | 22 of the 384 spare gates used, in 5 clusters | own (floorplan check) |
+| testbench, 12 runs | pass | 12 of 12 on the RTL and the netlist | 12 of 12 on the RTL and the netlist | 12 of 12 on the RTL and both netlists | 12 of 12 on the RTL and both netlists | sign-off |
 | testbench at ten pairs of core period and clk_cfg offset | pass | 120 of 120 runs on each revision's RTL, and the end of the registers run in all eight eighths of the clk_cfg cycle (revision B with its own pair file) | the same run | FIGURE | FIGURE | own (`make bench-phases`) |
-| coverage | 90% lines and branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | FIGURE | FIGURE | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | FIGURE | FIGURE | sign-off |
-| cells | about 80,000 (mre3: ceiling 104,000) | 58,192 synthesized (patched RTL, the equivalence reference), 64,302 placed | 59,694 synthesized (patched RTL), 64,773 placed | FIGURE | FIGURE | sign-off |
-| power at the workload |  | 164.3 mW, of which 127.6 mW macros (est.) | 176.9 mW, of which 136.7 mW macros (est.) | FIGURE | FIGURE | sign-off |
-| ECO: cells moved, removed | 0 | 0 moved, 0 removed, 0 resized | 0 moved, 0 removed, 0 resized | FIGURE | FIGURE | sign-off (frozen, goal) |
-| ECO: cells added | <= 500, and 0 in mre3_revc | 245 (39 registers, 6 hold cells) | 249 (39 registers, 6 hold cells) | FIGURE | FIGURE | sign-off (goal); the ECO's report |
-| ECO: nets routed again | mre3_revc: the ECO's list of changed nets, on M1 to M4 | 347 (sign-off); 318, 201 of them new (the ECO) | 352 (sign-off); 324, 200 of them new (the ECO) | FIGURE | FIGURE | sign-off (frozen); the ECO's report |
-| ECO: setup and hold before and after |  | setup +27.4 to +27.4 ps, hold +6.1 to +6.1 ps | setup +15.8 to +15.8 ps, hold (shift, FF) +3.9 to +4.3 ps | FIGURE | FIGURE | sign-off of releases 1.2 and 1.3; the ECO's log |
+| coverage | 90% lines and branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off |
+| cells | about 80,000 (mre3: ceiling 104,000) | 58,192 synthesized (patched RTL, the equivalence reference), 64,302 placed | 59,694 synthesized (patched RTL), 64,773 placed | 38,766 synthesized, 45,142 placed (480 spares) | 38,810 synthesized (revision C RTL, the equivalence reference), 45,142 placed | sign-off |
+| power at the workload |  | 164.3 mW, of which 127.6 mW macros (est.) | 176.9 mW, of which 136.7 mW macros (est.) | 103.4 mW, of which 76.5 mW macros (est.) | 103.4 mW, of which 76.5 mW macros (est.) | sign-off |
+| ECO: cells moved, removed | 0 | 0 moved, 0 removed, 0 resized | 0 moved, 0 removed, 0 resized | - | 0 moved, 0 removed, 0 resized | sign-off (frozen, goal) |
+| ECO: cells added | <= 500, and 0 in mre3_revc | 245 (39 registers, 6 hold cells) | 249 (39 registers, 6 hold cells) | - | 0 (22 spare gates rewired) | sign-off (goal); the ECO's report |
+| ECO: nets routed again | mre3_revc: the ECO's list of changed nets, on M1 to M4 | 347 (sign-off); 318, 201 of them new (the ECO) | 352 (sign-off); 324, 200 of them new (the ECO) | - | 49 (sign-off); 50 in the ECO's list, 22 of them new, 401.8 um on M2 to M4 | sign-off (frozen); the ECO's report |
+| ECO: setup and hold before and after |  | setup +27.4 to +27.4 ps, hold +6.1 to +6.1 ps | setup +15.8 to +15.8 ps, hold (shift, FF) +3.9 to +4.3 ps | - | setup +26.5 to +26.5 ps, hold +7.8 to +7.8 ps (sign-off of both) | sign-off of releases 1.2 and 1.3; the ECO's log |
 
 ## Status
 
