@@ -417,7 +417,11 @@ arrivals above serves revision C too. No flop is added or moved, so the scan
 chain description is the base's.
 
 Revision C's GDS, netlists, SPEF and timing models belong to it alone, and
-the chip must take them all from the same revision. Software tells the
+the chip must take them all from the same revision. Release 1.6 builds
+revision C's GDS (``build/mre3_revc/final.gds``) and final netlist, but not
+its hand-off views: ``make READS=3 handoff`` builds the base's. Its boundary
+timing differs from the base's only through the register port's changed
+nets, and revision C's sign-off meets every port budget. Software tells the
 revisions apart by ID bits 7:4 and should read ID before it relies on CLEAR.
 On the base (revision B's function) operation 3 changes nothing, so a CLEAR
 written there is acknowledged and leaves the four flags set.

@@ -12,11 +12,11 @@ speed grades, a 1.40 GHz and a 1.50 GHz core clock, with 20 SRAM macros at
 Revision B of `mre` (release 1.3) adds the ERASED register to revision A by a
 functional ECO. `mre3` is the same design at `READS` = 3 with revision B's
 function, in an outline of its own at the 1.40 GHz grade (release 1.5).
-Release 1.6, in progress, adds spare cells to `mre3`'s base and makes its
-revision C, which gives COMMAND operation 3 the meaning CLEAR, as a
+Release 1.6 adds spare cells to `mre3`'s base and makes its revision C
+(`mre3_revc`), which gives COMMAND operation 3 the meaning CLEAR, as a
 metal-only ECO on that base.
 
-![routed layout of mre3, release 1.5](doc/layout_mre3.png)
+![routed layout of mre3's base with spare cells, release 1.6](doc/layout_mre3.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for the
@@ -33,10 +33,13 @@ The `mre` columns are revision B's, from `make release` and
 `make release GRADE=fast` in one clean clone of commit 885e827 (release 1.3,
 [runs/18](runs/18_release_1_3.rst)). "sign-off" is the sign-off command's run
 of that grade's revision B in it, and "own" is the project's own check of the
-same layout. Revision A's figures are release 1.2's
+same layout. The insertion delay, skew and tree slew of the `mre` columns
+are the own clock check's, with the extraction's via resistance, on the same
+layouts rebuilt byte for byte in the release 1.6 run (commit 8e0dd25,
+[runs/29](runs/29_release_1_6.rst)). Revision A's figures are release 1.2's
 ([runs/16](runs/16_release_1_2.rst)) and stand in the integration notes. The
 `mre3` and `mre3_revc` columns are release 1.6's, from its release run at
-commit FIGURE (run record FIGURE). Release 1.5's figures of `mre3` are in
+commit 8e0dd25 ([runs/29](runs/29_release_1_6.rst)). Release 1.5's figures of `mre3` are in
 [doc/releases.rst](doc/releases.rst). Figures marked (est.) rest on the SRAM
 macros' typical-only timing and power view, which the constraints derate by
 10% instead of 5% (the specification, section Macro timing model).
@@ -46,10 +49,10 @@ macros' typical-only timing and power view, which the constraints derate by
 | setup at SS, 5% OCV, 21 ps | >= 0 | +27.4 ps (func), +795.0 ps (shift) | +15.8 ps (func), +815.9 ps (shift) | +26.5 ps (func), +648.2 ps (shift) | +26.5 ps (func), +648.2 ps (shift) | sign-off |
 | hold at SS and FF, 8 ps | >= 0 | +6.1 ps (func and shift, FF) | +8.4 ps (func, FF), +4.3 ps (shift, FF) | +7.8 ps (func and shift, FF) | +7.8 ps (func and shift, FF) | sign-off |
 | port budgets (250 ps sample, 285 ps merged, 2.5 ns register port, 4 ns scan) | met | met | met | met | met | sign-off |
-| insertion delay of every clock, every corner | <= 380 ps | 319.9 ps (SS func), 334.9 ps (SS shift, clk_scan0), 195.2 ps (FF func); est., the latest sink is a macro clock pin | 325.6 ps (SS func), 344.3 ps (SS shift, clk_scan0), 198.1 ps (FF func); est., the latest sink is a macro clock pin | 343.5 ps (SS func), 334.3 ps (SS shift), 208.4 ps (FF func); est., the latest sink is a macro clock pin | the same as the base | own |
-| clock skew, every corner | <= 60 ps | 31.0 ps (SS func), 29.6 ps (SS shift) | 29.4 ps (SS func), 29.6 ps (SS shift) | 34.2 ps (SS func), 36.2 ps (SS shift) | 34.2 ps (SS func), 36.1 ps (SS shift) | own |
+| insertion delay of every clock, every corner | <= 380 ps | 329.8 ps (SS func), 345.6 ps (SS shift), 205.1 ps (FF func); est., the latest sink is a macro clock pin | 333.9 ps (SS func), 355.2 ps (SS shift), 208.7 ps (FF func); est., the latest sink is a macro clock pin | 343.5 ps (SS func), 334.3 ps (SS shift), 208.4 ps (FF func); est., the latest sink is a macro clock pin | the same as the base | own |
+| clock skew, every corner | <= 60 ps | 32.3 ps (SS func), 31.5 ps (SS shift) | 29.1 ps (SS func), 32.3 ps (SS shift) | 34.2 ps (SS func), 36.2 ps (SS shift) | 34.2 ps (SS func), 36.1 ps (SS shift) | own |
 | clock-pin slew at TT | <= 60 ps | 27.0 ps | 27.5 ps | 22.3 ps | 22.3 ps | sign-off |
-| clock-tree slew at every tree pin, every corner | <= 50 ps | 41.8 ps | 43.2 ps | 40.4 ps (the flow's report 38.2 ps) | 40.4 ps, the base's | own |
+| clock-tree slew at every tree pin, every corner | <= 50 ps | 45.2 ps | 46.9 ps | 40.4 ps (the flow's report 38.2 ps) | 40.4 ps, the base's | own |
 | SLVT share of cells | <= 25% | 8.4% | 4.8% | 9.94% | 9.94% | own |
 | hold buffers, both modes | < 7% of cell area | 2.27% | 2.55% | 3.56% | 3.56% | own |
 | scan chains | 16, groups within 5%, chains of a group within one flop | 16; -0.1, +3.0, -2.8, -0.1%; 690/690/690/690 in group 0 | the same | 16; +1.0, -1.1, +1.1, -0.9%; chains of a group within one flop | the base's | own |
@@ -83,9 +86,10 @@ macros' typical-only timing and power view, which the constraints derate by
 | `mre3`, base with spares | 1.6 | FIGURE | FIGURE | FIGURE |
 | `mre3_revc`, revision C | 1.6 | FIGURE | FIGURE | FIGURE |
 
-Revisions A and B of both grades stay released. Release 1.5 rebuilt their
+Revisions A and B of both grades stay released. Release 1.6 rebuilt their
 four layouts, and each DEF and GDS equals release 1.3's
 (`make READS=3 check-released-layouts`, 8 of 8), so their verdicts stand.
+They hold no spare cells, so a metal-only change is not possible in them.
 Release 1.6's base with spares supersedes release 1.5's layout of `mre3`,
 which stays buildable from commit daab491.
 
@@ -98,13 +102,16 @@ place. `mre3`'s outline, macro places and pins ([views/mre3.pins](views/mre3.pin
 are fixed in the same way. The design is one flat level, so there is no
 hierarchy to time flat.
 
-Release 1.6 so far holds revision C in the interface, the specification, the
-design review (R31 to R33) and the integration notes, its RTL patch
-([mre3/revc_rtl.patch](mre3/revc_rtl.patch)) with the make rules for its
-copies, sign-off description and bench ([mre3_revc.mk](mre3_revc.mk)), and
-the locked limits of the level `mre3_revc`. Still open for release 1.6 are
-the base with spares (layout, closure and sign-off), revision C's testbench
-patch, ECO and sign-off, and the release run.
+Release 1.6 closes both of its designs. `mre3`'s base holds 480 spare
+cells in 32 clusters, and was laid out, closed and signed off again in its
+release 1.5 outline ([runs/27](runs/27_mre3_spare_base.rst)). Revision C
+([mre3/revc_rtl.patch](mre3/revc_rtl.patch),
+[mre3/revc_tb.patch](mre3/revc_tb.patch)) is the metal-only ECO
+[flow/eco_clear.tcl](flow/eco_clear.tcl) on that base, which rewires 22
+spare gates and routes 50 nets on M2 to M4 with every other net held
+([runs/28](runs/28_mre3_revc_eco.rst)). Each was signed off by
+`make signoff READS=3` and by the release bars in the release run
+([runs/29](runs/29_release_1_6.rst)).
 
 Open for the released designs: nothing of the targets. What each release did
 not run is listed in [doc/releases.rst](doc/releases.rst).
@@ -115,22 +122,39 @@ Weaknesses that we list (no check fails on revision B):
   map bench does, on the RTL and on the final netlist, one macro at a time,
   with bit 0 of the macro's read data stuck at 1 as the fault. The four
   surviving mutants (15, 97, 101, 104) change no port under inputs that the
-  specification allows ([runs/23](runs/23_mre3_registers_within_reads.rst)).
-  The own shift bench ties `clk_core` low, so a scan clock mux that passes
-  `clk_core` in shift is not seen at gate level. No bad-index word arrives
-  in the cycle that a START is accepted. The fixed ID and CAPTURE values tie
-  the testbench copy to `mre3`.
-  On release 1.5's layout, setup at SS is +18.5 ps, with 3 endpoints under
-  20 ps, all of them lane reciprocal to stage 5, and bound by logic depth. Hold is +8.7 ps, with an
-  ECO margin of 5 ps that was set from one layout's extraction difference
-  ([runs/25](runs/25_mre3_closure_hold.rst)). The 40 ps tree added about
-  35 ps of insertion delay (336.1 ps against 380), and skew in shift reaches
-  45.6 ps at chain 0's lockup latch.
-- The own clock checks of revisions A and B, and the tree slews that this
-  README gives for them, were read without via resistance (release 1.3).
-  Read again with it on the layouts rebuilt in release 1.5, revision B's
-  slowest tree slew is 45.2 ps (1.40 GHz) and 46.9 ps (1.50 GHz), under the
-  50 ps limit; revision A's was not read again.
+  specification allows ([runs/23](runs/23_mre3_registers_within_reads.rst)),
+  in the base and in revision C alike. The own shift bench ties `clk_core`
+  low, so a scan clock mux that passes `clk_core` in shift is not seen at
+  gate level. No bad-index word arrives in the cycle that a START is
+  accepted. The fixed ID and CAPTURE values tie the testbench copy to
+  `mre3`.
+- `mre3`'s base: hold is +7.8 ps at FF, with an ECO margin of 5 ps that was
+  set from release 1.5's layout's extraction difference
+  ([runs/25](runs/25_mre3_closure_hold.rst)). The 40 ps tree puts the
+  insertion delay at 343.5 ps against 380. A spare flop is a sink of the
+  tree like any other, and one (`spare_11_flop`) is now the earliest sink of
+  `clk_core` at SS ([runs/27](runs/27_mre3_spare_base.rst)).
+- Revision C's ECO script finds the register port's decodes by the gates
+  that the base's synthesis made (the AND2 of `cfg_req` and `ack`, the NOR2
+  of `cfg_addr[3:2]`, and so on), so it serves this base alone and stops on
+  any other. It uses 22 spare gates where the plan expected 10 to 20, since
+  the base's read value nets of ID bits 4 and 5 run on M5 and M6 and the
+  change is made at the read data flops instead. The own clock check reads
+  the same tree slew and insertion delay before and after it, but a shift
+  skew 0.1 ps lower, from the extraction of the rerouted nets beside the
+  tree ([runs/28](runs/28_mre3_revc_eco.rst)).
+- Revision C's testbench patch realigns five accesses by one `clk_core`
+  cycle and adds refused commands and one wait in existing tests, so that
+  they still end as before after the new CLEAR accesses; no check was
+  removed or loosened beyond the operation 3 and ID checks. A register port
+  reset during a CLEAR's handshake has the outcome of a reset alone, so only
+  one planted fault is specific to it. Some of the bench's own timing
+  checks (a late access, a wrong request edge, reading trials that disagree)
+  and the checks that `smp_ready` stays high and THRESHOLD reads its reset
+  value after that reset were never seen to fail. A CLEAR at the edge where
+  a BIST ends is not tried. At the pair 0.660 ns and 1.75 ns, edges of
+  `clk_cfg` and `clk_core` fall in one time step every 33 `clk_cfg` cycles,
+  and the run-end check then accepts DONE one edge earlier.
 - Revision B's testbench: a counter that is not cleared at START is caught
   only where the run before had erasures (test=bist and test=stalls); the
   model's ERASED counts the flags of the words that the bench already checks,
@@ -201,11 +225,14 @@ with the 1.40 GHz grade's, and waits up to 20 minutes for those views.
 Revision A's own targets stay: `make signoff-revision-a` and
 `make release-revision-a` sign off and release it as release 1.2 did.
 
-`make READS=3 signoff` builds `mre3` to GDS with its timing ECO stage and
-runs the sign-off command and the own checks on it, and
-`make READS=3 release` adds its release steps and the check that the four
-released layouts of `mre` still build as released. Revision C's patched
-copies are made in build/mre3_revc by `make READS=3 revc-sources`, and
+`make READS=3 signoff` builds `mre3`'s base to GDS with its timing ECO
+stage and runs the sign-off command and the own checks on it, then makes
+revision C by the metal-only ECO on that base (`make READS=3 revc-layout`)
+and runs the sign-off command and the own checks on it.
+`make READS=3 release` adds the release steps of both, their release bars,
+the check that the four released layouts of `mre` still build as released,
+and the own clock check on each of those four. Revision C's patched copies
+are made in build/mre3_revc by `make READS=3 revc-sources`, and
 `make READS=3 revc-bench`, `revc-coverage` and `revc-mutants` run the
 sign-off command's bench, coverage and mutants on them.
 
@@ -240,10 +267,15 @@ test command:
   PARTIAL with every item passed), its flow through detailed
   routing and the timing ECO stage with the floorplan check and its bad
   case, the routed-flow gate and its bad case, and the equivalence of its
-  routed netlist with its RTL.
+  routed netlist with its RTL;
+- revision C of `mre3` (`make READS=3 revc-ci`): its bench on its RTL
+  (`signoff run signoff/mre3_revc.toml --only lock,design,bench`), the
+  metal-only ECO on the base's routed layout with the routed-flow gate, and
+  the equivalence of the ECO's netlist with the revision C RTL.
 
-CI last passed in 19.4 minutes at commit 2771da9, whose changes after
-release 1.5 (daab491) are documents and run records.
+CI last passed in 29.5 minutes at commit 597392f, with the release run
+beside it; the commits after it up to release 1.6 (8e0dd25) add the
+recorded sign-off figures and documents.
 
 ## Tools
 
