@@ -347,7 +347,7 @@ Spare cells and revision C of mre3
 From release 1.6, ``mre3``'s base holds spare cells, so that a later change
 can be made in metal alone once the base masks are made. The base keeps
 release 1.5's outline, macro places, pin places (``views/mre3.pins``) and
-limits. Release 1.6 lays it out and signs it off again (FIGURE), and it
+limits. Release 1.6 lays it out and signs it off again (SIGNOFF PASS, runs/29), and it
 supersedes release 1.5's layout, which stays buildable from commit daab491.
 The chip takes every hand-off view of the base from release 1.6.
 
@@ -367,7 +367,7 @@ group's scan clock in shift). Spare flops are on no scan chain, so the scan
 chain description, the chain lengths and the shift cycles are unchanged by
 them. The instance names of the spares start with ``spare_``.
 
-The base with spares, from the release 1.6 run:
+The base with spares, from the release 1.6 run, whose layout is that of runs/27:
 
 .. list-table::
    :header-rows: 1

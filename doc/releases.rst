@@ -21,8 +21,8 @@ stand.
      - 8e0dd25
      - spare cells in ``mre3``'s base, and revision C of ``mre3`` (CLEAR) as
        a metal-only ECO on it
-     - FIGURE
-     - FIGURE
+     - ``mre3`` and ``mre3_revc``
+     - runs/29
    * - 1.5
      - daab491
      - ``mre3`` signed off
@@ -78,9 +78,9 @@ R31 to R33 for it.
 ==============================  ================  =========================  ==========
 design                          ``make signoff``  ``signoff run --release``  signed off
 ==============================  ================  =========================  ==========
-``mre3``, base with spares      FIGURE            FIGURE                     FIGURE
-``mre3_revc``, revision C       FIGURE            FIGURE                     FIGURE
-revisions A and B, both grades  FIGURE            FIGURE                     FIGURE
+``mre3``, base with spares      PASS, 31 passed   PASS, 31 passed            yes
+``mre3_revc``, revision C       PASS, 32 passed   PASS, 32 passed            yes
+revisions A and B, both grades  not run           not run                    stand
 ==============================  ================  =========================  ==========
 
 =================================================  ======================
@@ -93,7 +93,11 @@ base cells that revision C replaces                3 inverters
 nets routed again, sign-off's count and the ECO's  49 and 50
 =================================================  ======================
 
-Not run for the release: FIGURE.
+Revisions A and B were rebuilt byte for byte (8 of 8 digests), so their
+sign-off was not run again; the own clock check, now with via resistance, was
+read on all four. Not run for the release: revision C's hand-off views,
+chip-level LVS with the macros filled in, the hand-off models against the
+flat netlist at TT and FF, and the equivalence job's seeded faults.
 
 Release 1.5
 -----------

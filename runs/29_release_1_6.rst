@@ -15,13 +15,13 @@ Verdicts
 =========================  ==========================  ==========================
 design                     ``make signoff READS=3``    ``signoff run --release``
 =========================  ==========================  ==========================
-``mre3``, base             VERDICT_BASE                RELEASE_BASE
-``mre3_revc``              VERDICT_REVC                RELEASE_REVC
+``mre3``, base             SIGNOFF PASS, 31 passed                SIGNOFF PASS, 31 passed
+``mre3_revc``              SIGNOFF PASS, 32 passed                SIGNOFF PASS, 32 passed
 =========================  ==========================  ==========================
 
-``make release READS=3`` exited EXIT after ELAPSED. The base's final DEF
+``make release READS=3`` exited 0 after 3:11:59. The base's final DEF
 (md5 6b1a4cd9475a902c76ae5f8a1fe79962) is the layout of runs 32 and 34, and
-revision C's (md5 REVC_MD5) that of runs 33 and 35, whose figures
+revision C's (md5 543b452022936e0d84636e5aa73263f7) that of runs 33 and 35, whose figures
 runs/signoff.csv holds. The record check passed against both.
 
 Released layouts

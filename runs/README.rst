@@ -72,7 +72,7 @@ run    grade  commit    stage reached        WNS (ps)    TNS (ps)  hold      ove
                         --record
 35     1.40   43907fd   mre3_revc: sign-off  +26.5       0         +7.8      0         0      6,824      28_mre3_revc_eco
                         --record, own
-36     1.40   8e0dd25   mre3 and mre3_revc:  RELEASE                                                     29_release_1_6
+36     1.40   8e0dd25   mre3 and mre3_revc:  +26.5       0         +7.8      0         0      6,824      29_release_1_6
                         make release
 =====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
 
@@ -91,7 +91,8 @@ revision C, which the metal-only ECO makes on that base's routed layout.
 Revision C's area is the base's, since the ECO adds no cell. Runs 32 and 34
 are one layout, built in the working checkout with the flow files of commit
 9e2a18b; run 34 recorded the ``mre3`` rows of runs/signoff.csv. Runs 33 and 35
-are one revision C layout; run 35 recorded the ``mre3_revc`` rows.
+are one revision C layout; run 35 recorded the ``mre3_revc`` rows. Run 36,
+the release, built both layouts byte for byte.
 
 Runs 27 to 31 are ``mre3`` in release 1.5. Run 27 read release 1.4's layout
 with the own checks' extraction mended; its slack is that layout's sign-off.

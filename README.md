@@ -66,7 +66,7 @@ macros' typical-only timing and power view, which the constraints derate by
 | cell outputs that drive nothing | none, apart from spares and the cells that an ECO replaced, which are counted | 0 | 0 | 0 (416 spare outputs counted apart) | 0 (394 spare outputs and 3 replaced inverters counted apart) | own |
 | spare cells | about 1%, two clusters or more within 30 um of the register port's status flops and read multiplexer | none | none | 480 in 32 clusters, 1.1% of placed cells; nearest clusters 12.8 and 18.8 um from the register port | 22 of the 384 spare gates used, in 5 clusters | own (floorplan check) |
 | testbench, 12 runs | pass | 12 of 12 on the RTL and the netlist | 12 of 12 on the RTL and the netlist | 12 of 12 on the RTL and both netlists | 12 of 12 on the RTL and both netlists | sign-off |
-| testbench at ten pairs of core period and clk_cfg offset | pass | 120 of 120 runs on each revision's RTL, and the end of the registers run in all eight eighths of the clk_cfg cycle (revision B with its own pair file) | the same run | FIGURE | FIGURE | own (`make bench-phases`) |
+| testbench at ten pairs of core period and clk_cfg offset | pass | 120 of 120 runs on each revision's RTL, and the end of the registers run in all eight eighths of the clk_cfg cycle (revision B with its own pair file) | the same run | 120 of 120 runs on its RTL, the end of the registers run in all eight eighths | the same on the revision C RTL | own (`make bench-phases`) |
 | coverage | 90% lines and branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | 99.2% lines, 98.9% branches | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off |
 | cells | about 80,000 (mre3: ceiling 104,000) | 58,192 synthesized (patched RTL, the equivalence reference), 64,302 placed | 59,694 synthesized (patched RTL), 64,773 placed | 38,766 synthesized, 45,142 placed (480 spares) | 38,810 synthesized (revision C RTL, the equivalence reference), 45,142 placed | sign-off |
@@ -83,8 +83,8 @@ macros' typical-only timing and power view, which the constraints derate by
 | `mre` revision A, both grades | 1.2 | f33871a | SIGNOFF PASS, 31 passed, each grade | [runs/16](runs/16_release_1_2.rst) |
 | `mre` revision B, both grades | 1.3 | 885e827 | SIGNOFF PASS, 32 passed, each grade | [runs/18](runs/18_release_1_3.rst) |
 | `mre3` | 1.5 | daab491 | SIGNOFF PASS, 31 passed, superseded by release 1.6's base | [runs/26](runs/26_release_1_5.rst) |
-| `mre3`, base with spares | 1.6 | FIGURE | FIGURE | FIGURE |
-| `mre3_revc`, revision C | 1.6 | FIGURE | FIGURE | FIGURE |
+| `mre3`, base with spares | 1.6 | 8e0dd25 | SIGNOFF PASS, 31 passed, from `make signoff READS=3` and from the release bars; supersedes release 1.5's layout | [runs/29](runs/29_release_1_6.rst) |
+| `mre3_revc`, revision C | 1.6 | 8e0dd25 | SIGNOFF PASS, 32 passed, from `make signoff READS=3` and from the release bars | [runs/29](runs/29_release_1_6.rst) |
 
 Revisions A and B of both grades stay released. Release 1.6 rebuilt their
 four layouts, and each DEF and GDS equals release 1.3's
