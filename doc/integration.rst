@@ -1104,7 +1104,9 @@ Known weaknesses
 ----------------
 
 No check fails on revision A's layout of either grade in release 1.2. These
-are the weaknesses that we know of.
+are the weaknesses that we know of. Those of every released design, revision
+B and ``mre3`` among them, are kept with the run that shows each in the known
+weaknesses (`weaknesses.rst <weaknesses.rst>`__).
 
 - Seven faults seeded into the RTL survive the testbench. None of them shows
   at the ports in a simulation without delays.

@@ -5,8 +5,9 @@ The block ``mre`` has been released in two revisions, A and B, each at two
 speed grades (1.40 GHz and 1.50 GHz), and the three-read derivative ``mre3``
 in its own outline at the 1.40 GHz grade. Every release ran ``make release``
 in one clean clone of its commit with nothing built, and its run record is in
-runs/. The README gives the current figures and the weaknesses that still
-stand.
+runs/. The README gives the current figures, and the known weaknesses
+(`weaknesses.rst <weaknesses.rst>`__) list those that still stand, each with
+the run that shows it.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,232 @@
+Multi-read defect repair engine: known weaknesses
+=================================================
+
+The block ``mre`` is released as revision B in two speed grades, 1.40 GHz and
+1.50 GHz (release 1.3). The three-read derivative ``mre3`` is released as a
+base with spare cells, and its revision C (``mre3_revc``) as a metal-only
+change on that base (release 1.6). Each of them signed off with SIGNOFF PASS,
+and no check fails on any of them. The weaknesses below stand all the same.
+Each entry says what the weakness is, why it stands, and which run shows it.
+Figures marked (est.) rest on the SRAM macros' typical-only view.
+
+mre, revision B of both grades
+------------------------------
+
+- Setup margin. Functional setup at SS is +15.8 ps in the 1.50 GHz grade and
+  +27.4 ps in the 1.40 GHz grade, 8.9 and 10.5 ps less than in release 1.1.
+  The clock tree stage's setup repair took another course after the scan
+  clock entry changed, and we read the loss as the spread of that repair.
+  Revision B's ECO left both figures as they were. Shown by
+  `runs/14 <../runs/14_scan_clock_entry.rst>`__ and
+  `runs/17 <../runs/17_eco_revision_b.rst>`__.
+- Shift hold of the 1.50 GHz grade. Hold at FF in shift mode is +3.9 ps in
+  revision A and +4.3 ps in revision B. In revision A its worst path is a
+  held ``cfg_wdata`` input into the register port. Shown by
+  `runs/14 <../runs/14_scan_clock_entry.rst>`__ and
+  `runs/18 <../runs/18_release_1_3.rst>`__.
+- Group clock muxes. They stand at y = 89.5 um, at the top of the logic
+  strip, where the clock tree stage means to place them near its middle
+  (about 46 um). The cause has not been looked into. Placing them lower
+  would shorten every clock's entry, but it moves every tree, so it is left
+  for a run of its own. Shown by `runs/14 <../runs/14_scan_clock_entry.rst>`__.
+- Recorded figures from an earlier layout. Revision B's rows of
+  runs/signoff.csv were recorded on the layouts of commit 2129e08 (run 2 of
+  the ECO). The released layouts differ from those in the scan wiring of a
+  few chains, and the release's record check held them within its 2%. Shown
+  by `runs/17 <../runs/17_eco_revision_b.rst>`__ and
+  `runs/18 <../runs/18_release_1_3.rst>`__.
+- Sign-off's equivalence is not a full proof. Its rtl check rests 143 of
+  34,327 compare points (1.40 GHz) and 153 of 34,327 (1.50 GHz) on random
+  cycles, as a note of that check in the release run says. Our own
+  equivalence job proves the routed netlist equal to the patched RTL. Shown
+  by `runs/18 <../runs/18_release_1_3.rst>`__.
+- Base cells held. The plan forbids only moving or removing a base cell,
+  so base cells may be resized, but the ECO holds every base cell during its
+  repair. None needed a resize in the released layouts. Shown by
+  `runs/17 <../runs/17_eco_revision_b.rst>`__.
+- Fill not compared. Filler cells are laid again wherever new cells went,
+  and sign-off's frozen check leaves fillers out, because they carry no
+  signal pin. The specification, section ECO, and revision B's sign-off
+  configuration say so, and the frozen check of the release run passed on
+  that basis (`runs/18 <../runs/18_release_1_3.rst>`__).
+- Cell count below the plan. Revision B has 64,302 placed cells at 1.40 GHz
+  and 64,773 at 1.50 GHz, below the planned 80,000, although ``READS`` is
+  at the top of its range. No logic was added to reach that size. Shown by
+  `runs/01 <../runs/01_first_synthesis.rst>`__ and
+  `runs/18 <../runs/18_release_1_3.rst>`__.
+- Utilization figure. Sign-off's utilisation_pct reads 182.7, because it
+  counts only the rows outside the macro area. No limit judges it. The
+  README has stated it since release 1.0
+  (`runs/08 <../runs/08_release.rst>`__), whose record does not quote it.
+- No spare cells. Revisions A and B hold none, so a change to ``mre``
+  cannot be made in metal alone. It needs new cells and new base masks, as
+  revision B did (245 and 249 cells added). Shown by
+  `runs/17 <../runs/17_eco_revision_b.rst>`__.
+
+mre3, base with spare cells
+---------------------------
+
+- Hold margin. Hold is +7.8 ps at FF in both modes. The timing ECO stage
+  repairs hold to a margin of 5 ps, which was set from the 4.7 ps by which
+  sign-off's extraction read hold lower than the flow's on release 1.5's
+  layout. Shown by `runs/25 <../runs/25_mre3_closure_hold.rst>`__ and
+  `runs/27 <../runs/27_mre3_spare_base.rst>`__.
+- Insertion delay. The tree built to 40 ps puts the insertion delay of
+  ``clk_core`` at 343.5 ps at SS (est.), against the limit of 380 ps.
+  Shown by `runs/27 <../runs/27_mre3_spare_base.rst>`__.
+- A spare flop as the earliest sink. A spare flop is a sink of the tree like
+  any other, and ``spare_11_flop`` is now the earliest sink of ``clk_core``
+  at SS, so it sets the skew (34.2 ps). Shown by
+  `runs/27 <../runs/27_mre3_spare_base.rst>`__.
+
+mre3_revc, revision C
+---------------------
+
+- ECO script tied to this base. Revision C's ECO script finds the register
+  port's decodes by the gates that the base's synthesis made (the AND2 of
+  ``cfg_req`` and ``ack``, the NOR2 of ``cfg_addr[3:2]``, and so on). It
+  serves this base alone and stops on any other. Shown by
+  `runs/28 <../runs/28_mre3_revc_eco.rst>`__.
+- More spare gates than planned. The change uses 22 spare gates where the
+  plan expected 10 to 20 (the specification, section Revision C of mre3).
+  The base's read value nets of ID bits 4 and 5 run on M5 and M6, which the
+  ECO may not change, so the change is made at the read data flops instead.
+  Shown by `runs/28 <../runs/28_mre3_revc_eco.rst>`__.
+- Skew moved by the ECO. The own clock check reads the same tree slew
+  (40.4 ps) and insertion delay (343.5 ps) before and after the ECO, but a
+  shift skew 0.1 ps lower (36.1 against 36.2 ps), from the extraction of the
+  rerouted nets beside the tree. Shown by
+  `runs/28 <../runs/28_mre3_revc_eco.rst>`__ and the design review, finding
+  R32.
+- No hand-off views. Release 1.6 builds revision C's GDS and final netlist
+  but not its hand-off views, and ``make READS=3 handoff`` builds the
+  base's. Shown by `runs/29 <../runs/29_release_1_6.rst>`__.
+
+Testbench
+---------
+
+The block's testbench, in both grades:
+
+- Surviving mutants. Seven mutants survive that no port test can show in a
+  simulation without delays. A gate-level check with delays, or the shift
+  simulation, could show the clock and scan ones. Shown by
+  `runs/04 <../runs/04_mutants.rst>`__.
+- Late result copies. The testbench cannot see a result register that is
+  copied one or a few ``clk_cfg`` cycles after the others, because accesses
+  are two cycles apart and the rules that it checks do not predict the copy
+  edge. Lags up to 12 cycles on CYCLES and 8 on CAPTURE passed
+  test=registers. Shown by `runs/13 <../runs/13_end_of_run.rst>`__.
+- Branches never seen to fail. Two branches of the end-of-run check (a value
+  that is neither copy, and a read after DONE that is not the new copy) have
+  not been seen to fail. Shown by `runs/13 <../runs/13_end_of_run.rst>`__.
+
+Revision B's testbench patch (eco/tb.patch), as run in release 1.3
+(`runs/18 <../runs/18_release_1_3.rst>`__):
+
+- A counter that is not cleared at START is caught only where the run before
+  had erasures (test=bist and test=stalls).
+- The model's ERASED counts the flags of the words that the bench already
+  checks, so it is no independent model of the counter.
+- ERASED bits 31:16 are checked only at reset and in the register sweep.
+- test=handshake has no ERASED check.
+
+The derivative's testbench copy (mre3/tb.patch), which the base and revision
+C share:
+
+- BIST_FAIL is not checked bit by bit. The own BIST fail map bench does it,
+  on the RTL and on the final netlist, one macro at a time, with bit 0 of
+  the macro's read data stuck at 1 as the fault. Shown by
+  `runs/26 <../runs/26_release_1_5.rst>`__ and the design review, finding
+  R27.
+- Surviving mutants. The four survivors (15, 97, 101 and 104) change no port
+  under inputs that the specification allows, in the base and in revision C
+  alike. Shown by `runs/23 <../runs/23_mre3_registers_within_reads.rst>`__.
+  The base and revision C keep 29 of 30 and 17 of 20 in the sign-off of
+  release 1.6 (`runs/29 <../runs/29_release_1_6.rst>`__), whose record does
+  not list the survivors.
+- Scan clock mux at gate level. The own shift bench ties ``clk_core`` low,
+  so a scan clock mux that passes ``clk_core`` in shift (survivor 15) is not
+  seen at gate level. Shown by
+  `runs/23 <../runs/23_mre3_registers_within_reads.rst>`__.
+- No bad-index word arrives in the cycle that a START is accepted. Shown by
+  `runs/23 <../runs/23_mre3_registers_within_reads.rst>`__.
+- The fixed ID and CAPTURE values tie the testbench copy to ``mre3``. Shown
+  by `runs/23 <../runs/23_mre3_registers_within_reads.rst>`__.
+
+Revision C's testbench patch (mre3/revc_tb.patch), as run in release 1.6
+(`runs/29 <../runs/29_release_1_6.rst>`__, and the design review, finding
+R31, for its planted faults):
+
+- Existing tests changed. The patch realigns five accesses by one
+  ``clk_core`` cycle and adds refused commands and one wait in existing
+  tests, so that they still end as before after the new CLEAR accesses. No
+  check was removed or loosened beyond the operation 3 and ID checks.
+- A register port reset during a CLEAR's handshake has the outcome of a
+  reset alone, so only one planted fault is specific to that case.
+- Checks never seen to fail. Some of the bench's own timing checks (a late
+  access, a wrong request edge, reading trials that disagree), and the
+  checks that ``smp_ready`` stays high and THRESHOLD reads its reset value
+  after that reset, were never seen to fail.
+- A CLEAR at the edge where a BIST ends is not tried. The interface
+  description gives its outcome.
+- At the pair 0.660 ns and 1.75 ns, edges of ``clk_cfg`` and ``clk_core``
+  fall in one time step every 33 ``clk_cfg`` cycles, and the run-end check
+  then accepts DONE one edge earlier.
+
+Flow and hand-off
+-----------------
+
+These apply to every released design.
+
+- Glitches on clocks and resets. The equivalence job leaves them unchecked,
+  because the rule that checks them had to be switched off for a design with
+  six clocks. Shown in the tools notes, section Equivalence
+  (`tools/README.rst <../tools/README.rst>`__).
+- Undecided seeded faults. Two faults seeded into the final netlist far from
+  the ports ended undecided rather than failing with a trace. The job fails
+  on them, since only a proof passes, but gives no trace. The seeded faults
+  ran once, for release 1.0 (`runs/08 <../runs/08_release.rst>`__), and are
+  recorded in the tools notes, section Equivalence.
+- Typical-only SRAM view. The SRAM macros have one typical view, so every
+  macro figure is an estimate: the macro read and write paths, the arrival
+  at the macro clock pins (the latest sink of each insertion delay in the
+  README's targets), the macros' power and their share of the static drop. The
+  constraints derate the macros by 10% instead of 5% for that reason. Shown
+  by `runs/14 <../runs/14_scan_clock_entry.rst>`__ and the integration
+  notes, section Estimates.
+- Empty macro cells. The GDS holds the macros as empty cells for the chip's
+  merge, which must fill them. Shown by `runs/08 <../runs/08_release.rst>`__.
+- Equal SPEF corners. The kit has one set of extraction rules, so the
+  hand-off SPEF files of the minimum and maximum RC corner are equal. The
+  sign-off run saw the same wire capacitance at all three corners. The
+  integration notes, section Hand-off files, give this from the release 1.2
+  run (`runs/16 <../runs/16_release_1_2.rst>`__), whose record does not
+  quote it.
+- Pessimistic hand-off models. The Liberty models are up to 15.8 ps more
+  pessimistic than the flat netlist, on register port input setup
+  (``cfg_addr``). Shown by `runs/15 <../runs/15_handoff_sdc.rst>`__. The
+  integration notes, section Hand-off files, give 13.4 ps (``cfg_addr``
+  setup) and 12.6 ps (``cfg_req`` setup) for the two grades of release 1.2.
+- Clock gates in the hand-off check. The plain timer passes no rising edge
+  through a clock gate whose test enable is held at 1. The hand-off check
+  therefore cuts each gate's test enable from ``scan_en``, holds it at 0,
+  and times the registers behind the gates as sign-off does. Shown by
+  `runs/08 <../runs/08_release.rst>`__ and
+  `runs/15 <../runs/15_handoff_sdc.rst>`__.
+
+Not run for the releases, as each run record lists:
+
+- A chip-level LVS of the LVS netlist against a GDS with the macros filled
+  in (`runs/29 <../runs/29_release_1_6.rst>`__).
+- The hand-off models against the flat netlist at TT and FF. They were
+  compared at SS (`runs/29 <../runs/29_release_1_6.rst>`__).
+- The equivalence job's seeded faults on ``mre3`` and on revision B
+  (`runs/18 <../runs/18_release_1_3.rst>`__,
+  `runs/29 <../runs/29_release_1_6.rst>`__).
+- The closure report of revision B (`runs/18 <../runs/18_release_1_3.rst>`__).
+- The sign-off of revisions A and B after release 1.3. Their layouts were
+  rebuilt and found equal to release 1.3's, byte for byte
+  (`runs/29 <../runs/29_release_1_6.rst>`__).
+- CI after commit 597392f. CI last passed there, in 29.5 minutes with the
+  release run beside it. The commits after it up to release 1.6 (8e0dd25)
+  add the recorded sign-off figures and documents.
