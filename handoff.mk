@@ -29,9 +29,9 @@ handoff:
 
 # CHECK OF THE VIEWS
 # The committed constraints' findings and port slacks come first, then the flat netlist at each
-# mode and corner, then the models against the flat netlist at SS.
-HANDOFF_STEPS := views lvs reference:func:SS reference:func:FF reference:shift:SS reference:shift:FF $(addprefix timing:,$(subst _,:,$(HANDOFF_RUNS))) \
-  model:func model:shift
+# mode and corner, then each mode's model against the flat netlist at the same corner.
+HANDOFF_STEPS := views lvs reference:func:SS reference:func:FF reference:shift:SS reference:shift:FF \
+  $(addprefix timing:,$(subst _,:,$(HANDOFF_RUNS))) $(addprefix model:,$(subst _,:,$(HANDOFF_RUNS)))
 
 define handoff_check
 mkdir -p $(2); status=0; for step in $(3); do \

@@ -182,6 +182,13 @@ proc compare_slacks {title reference reference_label trial trial_label {skip_bou
     puts [format "  %-16s %-13s %s %9.1f  %s %9s  %+.1f" $port $check_name $reference_label $reference_value $trial_label $trial_value $difference]
   }
   foreach entry $bounded { puts "NOTE  set_max_delay bound, not compared: $entry" }
+  if {[llength $differences]} {
+    set sorted [lsort -real -index 0 $differences]
+    lassign [lindex $sorted end] most most_port most_check
+    lassign [lindex $sorted 0] least least_port least_check
+    puts [format "NOTE  range, %s: %s minus %s from %+.1f ps (%s %s) to %+.1f ps (%s %s), positive is optimistic" \
+      $title $trial_label $reference_label $least $least_port $least_check $most $most_port $most_check]
+  }
   check [expr {![llength $optimistic]}] \
     "$title: no $trial_label slack more than $optimism_margin ps better than $reference_label ([llength $optimistic] over: [lrange $optimistic 0 5])"
 }
@@ -413,12 +420,10 @@ switch $step {
       "[file tail $sdc]: check_setup finds nothing beyond the committed constraints ([llength $findings] findings, [llength $added] new [lrange $added 0 4])"
 
     set slacks [port_slacks]
-    if {$corner eq "SS"} {
-      set file [open $output/flat_$mode.slacks w]
-      puts $file $slacks
-      close $file
-      puts "NOTE  port slacks written to $output/flat_$mode.slacks"
-    }
+    set file [open $output/flat_${mode}_$corner.slacks w]
+    puts $file $slacks
+    close $file
+    puts "NOTE  port slacks written to $output/flat_${mode}_$corner.slacks"
 
     # Stand-alone against committed
     # The timer takes a reference pin's late arrival for every -max delay and its early arrival for
@@ -437,11 +442,12 @@ switch $step {
   model {
     # LIBERTY MODEL IN A WRAPPER
     set mode $env(CHECK_MODE)
+    set corner $env(CHECK_CORNER)
     foreach lef $lef_files { read_lef $lef }
     read_lef [view mre.lef]
-    foreach library $slow_libraries { read_liberty $library }
-    read_liberty [view mre_${mode}_SS.lib]
-    set cell [lindex [get_lib_cells mre_${mode}_SS/mre] 0]
+    foreach library [corner_libraries $corner] { read_liberty $library }
+    read_liberty [view mre_${mode}_$corner.lib]
+    set cell [lindex [get_lib_cells mre_${mode}_$corner/mre] 0]
 
     set declarations {}
     set connections {}
@@ -454,7 +460,7 @@ switch $step {
       lappend connections ".$name\($name\)"
     }
     $ports finish
-    set wrapper $output/wrapper_$mode.v
+    set wrapper $output/wrapper_${mode}_$corner.v
     set file [open $wrapper w]
     puts $file "module mre_wrapper ([join [lmap connection $connections { regsub {^\.(\w+).*} $connection {\1} }] {, }]);"
     puts $file [join $declarations \n]
@@ -464,11 +470,11 @@ switch $step {
     link_netlist $wrapper mre_wrapper
 
     # The model carries no inner pins, so exceptions on them are left out of its copy of the SDC.
-    set sdc [view mre_${mode}_SS.sdc]
+    set sdc [view mre_${mode}_$corner.sdc]
     set source [open $sdc]
     set lines [split [read $source] \n]
     close $source
-    set model_sdc $output/model_$mode.sdc
+    set model_sdc $output/model_${mode}_$corner.sdc
     set file [open $model_sdc w]
     foreach line $lines {
       if {![string match *get_pins* $line]} { puts $file $line }
@@ -484,8 +490,8 @@ switch $step {
     # of a port ends at such a bound (the resets, and in func the chain input that enters the
     # register port's chain), the two slacks differ by about that latency, so the port is listed
     # but not held to the margin.
-    set flat [read_slacks $output/flat_$mode.slacks "flat port slacks of $mode at SS"]
-    compare_slacks "$mode at SS" $flat flat $model model 1
+    set flat [read_slacks $output/flat_${mode}_$corner.slacks "flat port slacks of $mode at $corner"]
+    compare_slacks "$mode at $corner" $flat flat $model model 1
   }
 }
 
