@@ -147,7 +147,7 @@ REVC_SETTINGS := CHECK_BUILD=$(REVC) CHECKS=$(REVC_CHECKS) CHECK_RTL=$(REVC)/rtl
 REVC_MAKE := $(MRE3_MAKE) -f Makefile -f mre3_revc.mk $(REVC_SETTINGS)
 
 .PHONY: revc-layout revc-equiv revc-own-checks revc-test-own-checks signoff-revision-c revc-signoff-command \
-  revc-release-steps revc-ci
+  revc-handoff revc-release-steps revc-ci
 
 # The base must be laid out to the end of its timing ECO stage, whose database is its final one.
 revc-layout: mre3-tree revc-sources
@@ -174,10 +174,39 @@ signoff-revision-c: revc-layout
 	$(MAKE) READS=3 revc-signoff-command
 	$(MAKE) READS=3 revc-own-checks
 
-# After signoff-revision-c, which make signoff READS=3 runs.
+# HAND-OFF VIEWS OF REVISION C
+# The base's set, built and checked in the same way from revision C's layout, with the drop maps
+# of its sign-off and own checks. Its abstract must equal the base's, since the change keeps every
+# pin and leaves the layers that the abstract blocks as they are.
+revc-handoff: revc-layout
+	+$(REVC_MAKE) FLOW_BUILD=$(REVC) handoff check-handoff test-check-handoff handoff-reports
+	+$(REVC_MAKE) FLOW_BUILD=$(REVC) check-lef-compare LEF_REFERENCE=$(MRE3)/handoff/mre3.lef \
+	  LEF_OTHER=$(REVC)/handoff/mre3.lef
+
+# MASKS OF THE CHANGE
+# The layers on which revision C's signal wiring and vias differ from the base's, with the count
+# of shapes added and removed on each. The components and supply nets must be the base's, and so
+# must every layer above M4. The bad case moves one M5 segment.
+REVC_MASKS := build/handoff_check_mre3_revc/masks
+REVC_MASK_CHANGES := python3 scripts/mask_changes.py $(MRE3)/final.def
+REVC_MASK_LAYERS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef M1 V1 M2 V2 M3 V3 M4
+
+.PHONY: revc-mask-changes test-revc-mask-changes
+revc-mask-changes:
+	@mkdir -p $(REVC_MASKS)
+	$(RUN_CHECK) $(REVC_MASKS)/mask_changes.log $(REVC_MASK_CHANGES) $(REVC)/final.def $(REVC_MASK_LAYERS)
+
+test-revc-mask-changes:
+	@mkdir -p $(REVC_MASKS)
+	sed -f tests/cases/mask_changes_bad/edit.sed $(REVC)/final.def > $(REVC_MASKS)/bad.def
+	! $(RUN_CHECK) $(REVC_MASKS)/bad.log $(REVC_MASK_CHANGES) $(REVC_MASKS)/bad.def $(REVC_MASK_LAYERS)
+	@grep '^FAIL  every changed layer' $(REVC_MASKS)/bad.log && rm $(REVC_MASKS)/bad.def
+
+# After signoff-revision-c, which make signoff READS=3 runs, and after the base's views.
 revc-release-steps:
 	+$(REVC_MAKE) revc-check-route revc-equiv bench-phases
 	$(MAKE) READS=3 revc-test-own-checks
+	$(MAKE) READS=3 revc-handoff revc-mask-changes test-revc-mask-changes
 
 # CONTINUOUS INTEGRATION
 # Revision C's bench on its RTL, its ECO on the base's routed layout with the routed-flow gate,
