@@ -174,6 +174,7 @@ check-released-layouts:
 	exit $$status
 	$(RUN_CHECK) build/released_layouts/digests.log python3 scripts/layout_digest.py views/released_layouts.digests
 	$(MAKE) READS=3 released-clock-checks
+	$(MAKE) READS=3 released-handoff released-power
 
 # The own clock check on each released layout, with the extraction's via resistance.
 .PHONY: released-clock-checks
@@ -186,19 +187,38 @@ released-clock-checks:
 	wait $$standard || status=1; wait $$fast || status=1; \
 	grep -h 'passed, .* failed\|^FAIL\|STOPPED' build/released_layouts/clocks_*.log; exit $$status
 
+# Revision B's hand-off views of both grades, built again from the released layouts and checked,
+# with each mode's models against the flat netlist at every corner.
+.PHONY: released-handoff
+released-handoff:
+	$(MAKE) READS=5 GRADE=standard revb-handoff > build/released_layouts/handoff_standard.log 2>&1 & standard=$$!; \
+	$(MAKE) READS=5 GRADE=fast revb-handoff > build/released_layouts/handoff_fast.log 2>&1 & fast=$$!; \
+	status=0; wait $$standard || status=1; wait $$fast || status=1; \
+	grep -h '^NOTE  range\|passed, .* failed\|^FAIL' build/released_layouts/handoff_*.log; exit $$status
+
+# Sign-off's power check on revision B's released layouts, whose figures by component go into the
+# integration notes beside those of mre3's base and revision C from their sign-off runs.
+.PHONY: released-power
+released-power:
+	$(MAKE) READS=5 GRADE=standard revb-power > build/released_layouts/power_standard.log 2>&1 & standard=$$!; \
+	$(MAKE) READS=5 GRADE=fast revb-power > build/released_layouts/power_fast.log 2>&1 & fast=$$!; \
+	status=0; wait $$standard || status=1; wait $$fast || status=1; \
+	tail -n 2 build/released_layouts/power_*.log; exit $$status
+
 # RELEASE
 # The released layouts build in the background from the start, beside the derivative's steps:
 # the sign-off above, the floorplan and early checks, the hand-off views with their check and the
 # drop maps, the closure report, every own check's bad case and the bench at several phases on the
-# derivative's RTL. Last come the released layouts' digests and the release bars.
-.PHONY: release-steps
+# derivative's RTL, and revision C's steps and views. Last come the released layouts' digests and
+# the release bars of the base and of revision C, side by side.
+.PHONY: release-steps release-bars
 release:
 	@mkdir -p build/released_layouts
 	$(MAKE) READS=3 check-released-layouts > build/released_layouts/release.log 2>&1 & layouts=$$!; \
 	$(MAKE) READS=3 release-steps; status=$$?; \
 	wait $$layouts || { echo "released layouts: FAIL, see build/released_layouts"; status=1; }; \
 	cat build/released_layouts/release.log; exit $$status
-	$(MRE3_SIGNOFF) --release --out build/signoff_release_mre3
+	$(MAKE) READS=3 release-bars
 
 release-steps: signoff
 	+$(MRE3_MAKE) check-floorplan handoff check-handoff handoff-reports closure-report
@@ -206,7 +226,13 @@ release-steps: signoff
 	+$(MRE3_MAKE) test-check-floorplan test-check-route test-check-handoff
 	$(MAKE) READS=3 test-own-checks bench-phases test-bench-phases
 	$(MAKE) READS=3 revc-release-steps
-	$(REVC_SIGNOFF) --release --out build/signoff_release_mre3_revc
+
+release-bars:
+	@mkdir -p build/release_bars
+	$(MRE3_SIGNOFF) --release --out build/signoff_release_mre3 > build/release_bars/mre3.log 2>&1 & base=$$!; \
+	$(REVC_SIGNOFF) --release --out build/signoff_release_mre3_revc > build/release_bars/mre3_revc.log 2>&1 & revc=$$!; \
+	status=0; wait $$base || status=1; wait $$revc || status=1; \
+	tail -n 4 build/release_bars/mre3.log build/release_bars/mre3_revc.log; exit $$status
 
 # CONTINUOUS INTEGRATION
 # The bench on the derivative's RTL, its flow through detailed routing with the routed-flow gate,

@@ -202,3 +202,12 @@ ci-revision-b: revb-bench
 .PHONY: revb-check-clocks
 revb-check-clocks:
 	$(MAKE) $(REVB_SETTINGS) check-clocks
+
+# HAND-OFF VIEWS AND POWER OF THE RELEASED LAYOUT
+# The views and their check, and sign-off's power check alone, on revision B's layout as it stands.
+.PHONY: revb-handoff revb-power
+revb-handoff:
+	$(MAKE) $(REVB_SETTINGS) handoff check-handoff
+
+revb-power: revb-sources
+	$(REVB_SIGNOFF) --only power --out build/signoff_power$(GRADE_SUFFIX)_revb
