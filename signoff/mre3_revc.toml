@@ -50,7 +50,7 @@ max = 50
 
 # FAULTS
 # Revision B's two and the derivative's two on read counts, planted in revision C's copy of the
-# RTL, and revision C's own four. The derivative's five-read ID fault names revision 1's line, so
+# RTL, and revision C's own seven. The derivative's five-read ID fault names revision 1's line, so
 # revision C's ID fault stands in its place. -d takes revision C's build folder, which also serves
 # where build/ is a link, since the patch program refuses paths through one.
 [[fault]]
@@ -92,6 +92,23 @@ fails = "bench:run/test=collisions"
 name = "mre3_revc_id_revision_1"
 build = "patch -s -p3 --batch --forward -d build/mre3_revc < tests/faults/mre3_revc_id_revision_1.patch"
 fails = "bench:run/test=registers"
+
+# A CLEAR at the edge where a BIST ends, once with every macro passing and once with the upset
+# row's sample macros failing.
+[[fault]]
+name = "mre3_revc_clear_wins_bist_pass"
+build = "patch -s -p3 --batch --forward -d build/mre3_revc < tests/faults/mre3_revc_clear_wins_bist_pass.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "mre3_revc_clear_passes_failing_bist"
+build = "patch -s -p3 --batch --forward -d build/mre3_revc < tests/faults/mre3_revc_clear_passes_failing_bist.patch"
+fails = "bench:run/test=upset,sram_upset=100"
+
+[[fault]]
+name = "mre3_revc_clear_drops_bist_copy"
+build = "patch -s -p3 --batch --forward -d build/mre3_revc < tests/faults/mre3_revc_clear_drops_bist_copy.patch"
+fails = "bench:run/test=upset,sram_upset=100"
 
 # GENERATED VIEWS
 [[rebuilt]]
