@@ -138,6 +138,36 @@ revc-mutants: revc-sources
 revc-coverage: revc-sources
 	$(REVC_SIGNOFF) --only lock,design,bench,coverage --out build/signoff_coverage_mre3_revc
 
+# BAD CASES OF THE BENCH'S OWN TIMING CHECKS
+# Each case of tests/cases/revc_bench_bad/cases.txt patches a copy of revision C's testbench so
+# that one of the bench's own timing checks must fail. The run named there must pass on the
+# unpatched bench and fail on the copy with the message given.
+REVC_BENCH_BAD := build/revc_bench_bad
+REVC_BENCH_CASES := tests/cases/revc_bench_bad/cases.txt
+REVC_BENCH_RUN = timeout -k 5 120 $(SIMULATION_ONE_THREAD) $(REVC)/rtl/*.v tb/macros/*.v tb/cells/*.v $(1) \
+  --top mre_tb --timescale 1ns/1ps +test=$(2) +period_ns=$(REVC_PERIOD)
+REVC_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(REVC_DESIGN)'))['clocks'][0]['period_ns'])")
+
+.PHONY: revc-test-bench-checks
+
+revc-test-bench-checks: revc-sources
+	rm -rf $(REVC_BENCH_BAD) && mkdir -p $(REVC_BENCH_BAD)
+	@for run in $$(grep -v '^#' $(REVC_BENCH_CASES) | awk '{ print $$2 }' | sort -u); do \
+	  $(call REVC_BENCH_RUN,$(REVC)/tb/mre_tb.sv,$$run) > $(REVC_BENCH_BAD)/$$run.log 2>&1; \
+	  if [ $$? -ne 0 ] || [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $(REVC_BENCH_BAD)/$$run.log | tail -1)" != "BENCH PASS" ]; then \
+	    echo "FAIL  run $$run fails on the unpatched bench ($(REVC_BENCH_BAD)/$$run.log)"; exit 1; fi; \
+	done
+	@grep -v '^#' $(REVC_BENCH_CASES) | while read -r name run message; do \
+	  mkdir -p $(REVC_BENCH_BAD)/$$name/tb && cp $(REVC)/tb/mre_tb.sv $(REVC_BENCH_BAD)/$$name/tb/; \
+	  patch -s -p1 -d $(REVC_BENCH_BAD)/$$name < tests/cases/revc_bench_bad/$$name.patch || exit 1; \
+	  $(call REVC_BENCH_RUN,$(REVC_BENCH_BAD)/$$name/tb/mre_tb.sv,$$run) > $(REVC_BENCH_BAD)/$$name/$$run.log 2>&1; \
+	  if grep -q '^BENCH FAIL$$' $(REVC_BENCH_BAD)/$$name/$$run.log && grep -qF -- "$$message" $(REVC_BENCH_BAD)/$$name/$$run.log; then \
+	    echo "PASS  $$name: $$(grep -F -m1 -- "$$message" $(REVC_BENCH_BAD)/$$name/$$run.log)"; \
+	  else \
+	    echo "FAIL  $$name: run $$run did not fail with '$$message'"; exit 1; \
+	  fi; \
+	done
+
 # FLOW IN THE TREE
 # The revision C rules above run in the derivative's tree beside the block's, and the own checks
 # take revision C's layout, RTL and output folders from these settings.
@@ -177,13 +207,14 @@ signoff-revision-c: revc-layout
 # After signoff-revision-c, which make signoff READS=3 runs.
 revc-release-steps:
 	+$(REVC_MAKE) revc-check-route revc-equiv bench-phases
-	$(MAKE) READS=3 revc-test-own-checks
+	$(MAKE) READS=3 revc-test-own-checks revc-test-bench-checks
 
 # CONTINUOUS INTEGRATION
 # Revision C's bench on its RTL, its ECO on the base's routed layout with the routed-flow gate,
 # and the equivalence proof of its netlist.
 revc-ci: revc-sources
 	$(REVC_SIGNOFF) --only lock,design,bench --out build/signoff_ci_mre3_revc
+	$(MAKE) READS=3 revc-test-bench-checks
 	$(MAKE) READS=3 revc-layout
 	+$(REVC_MAKE) revc-check-route revc-equiv
 endif
