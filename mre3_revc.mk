@@ -140,12 +140,12 @@ revc-coverage: revc-sources
 
 # BAD CASES OF THE BENCH'S OWN TIMING CHECKS
 # Each case of tests/cases/revc_bench_bad/cases.txt patches a copy of revision C's testbench so
-# that one of the bench's own timing checks must fail. The run named there must pass on the
-# unpatched bench and fail on the copy with the message given.
+# that one of the bench's own timing checks must fail. The run named there, by its plusargs
+# joined with commas, must pass on the unpatched bench and fail on the copy with the message given.
 REVC_BENCH_BAD := build/revc_bench_bad
 REVC_BENCH_CASES := tests/cases/revc_bench_bad/cases.txt
 REVC_BENCH_RUN = timeout -k 5 120 $(SIMULATION_ONE_THREAD) $(REVC)/rtl/*.v tb/macros/*.v tb/cells/*.v $(1) \
-  --top mre_tb --timescale 1ns/1ps +test=$(2) +period_ns=$(REVC_PERIOD)
+  --top mre_tb --timescale 1ns/1ps +$$(echo $(2) | sed 's/,/ +/g') +period_ns=$(REVC_PERIOD)
 REVC_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(REVC_DESIGN)'))['clocks'][0]['period_ns'])")
 
 .PHONY: revc-test-bench-checks
