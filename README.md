@@ -148,11 +148,16 @@ Weaknesses that we list (no check fails on revision B):
   they still end as before after the new CLEAR accesses; no check was
   removed or loosened beyond the operation 3 and ID checks. A register port
   reset during a CLEAR's handshake has the outcome of a reset alone, so only
-  one planted fault is specific to it. Some of the bench's own timing
-  checks (a late access, a wrong request edge, reading trials that disagree)
-  and the checks that `smp_ready` stays high and THRESHOLD reads its reset
-  value after that reset were never seen to fail. A CLEAR at the edge where
-  a BIST ends is not tried. At the pair 0.660 ns and 1.75 ns, edges of
+  one planted fault is specific to it. The bench's own timing checks (a
+  late access, a wrong request edge, reading trials that disagree or run
+  apart) and the checks that `smp_ready` stays high and THRESHOLD reads its
+  reset value after that reset fail on the bad copies of the testbench that
+  `make READS=3 revc-test-bench-checks` runs. A CLEAR at the edge where a
+  BIST ends is tried with every macro passing and with the nine sample
+  macros failing on the upset row, and ABORTED cannot be set before it
+  there, since a core reset would cut the BIST short. Other bench-side
+  checks of the same-edge trials, such as a flag already set at the first
+  read, were never seen to fail. At the pair 0.660 ns and 1.75 ns, edges of
   `clk_cfg` and `clk_core` fall in one time step every 33 `clk_cfg` cycles,
   and the run-end check then accepts DONE one edge earlier.
 - Revision B's testbench: a counter that is not cleared at START is caught
@@ -269,7 +274,9 @@ test command:
   case, the routed-flow gate and its bad case, and the equivalence of its
   routed netlist with its RTL;
 - revision C of `mre3` (`make READS=3 revc-ci`): its bench on its RTL
-  (`signoff run signoff/mre3_revc.toml --only lock,design,bench`), the
+  (`signoff run signoff/mre3_revc.toml --only lock,design,bench`), the bad
+  copies of its testbench, each of which must fail one of the bench's own
+  timing checks (`make READS=3 revc-test-bench-checks`), the
   metal-only ECO on the base's routed layout with the routed-flow gate, and
   the equivalence of the ECO's netlist with the revision C RTL.
 
