@@ -59,8 +59,9 @@ python3 "$root/tools/remove_port.py" scan_out "$netlist" in/net.v
     echo "control_rule: off"
     echo "hints: ['$stages']"
     echo "threads: 6"
-    echo "budget_wall_s: 1500"
+    echo "budget_wall_s: ${EQUIV_BUDGET_S:-1500}"
     echo "report_json: 'report.json'"
+    echo "trace_vcd: 'trace.vcd'"
     echo "log_file: 'equiv.log'"
 } > job.yaml
 
