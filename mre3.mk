@@ -96,7 +96,7 @@ cases:
 # THE BLOCK'S RULES IN THE TREE
 # Every stage of the flow, the own checks, the hand-off views and their checks run as the block's.
 MRE3_TREE_GOALS := synth floorplan place cts route eco gds report timing image final-image check-floorplan \
-  test-check-floorplan check-route test-check-route equiv \
+  test-check-floorplan check-route test-check-route equiv equiv-faults \
   $(addprefix check-,clocks cells scan shift-sim xprop shift-ir latency bist-netlist outline false-paths) \
   handoff check-handoff test-check-handoff handoff-reports closure-report pin-places scan-description bumps \
   doc-image ir-report

@@ -9,7 +9,7 @@ ifeq ($(MRE3_TREE_RUN),1)
 REVC := build/mre3_revc
 REVC_RTL_FILES = $(sort $(wildcard $(REVC)/rtl/*.v))
 
-.PHONY: revc-synth revc-eco revc-gds revc-report revc-equiv revc-check-route
+.PHONY: revc-synth revc-eco revc-gds revc-report revc-equiv revc-equiv-faults revc-check-route
 
 # SYNTHESIS OF THE REVISION C RTL
 # The equivalence reference, never placed.
@@ -87,6 +87,13 @@ revc-equiv: $(REVC)/final.def
 	FLOW_BUILD=$(REVC) FLOW_STAGE=final $(LAYOUT) flow/write_netlist.tcl > $(REVC)/logs/write_netlist.log 2>&1
 	$(EQUIVALENCE_RUN) $(REVC)/final.v $(REVC)/synth_stages build/equiv_mre3_revc $(REVC_RTL_FILES)
 
+# The ECO's netlist and then copies with the faults of tests/faults/equiv_mre3_revc, in the ECO's
+# spare gates and in the base far from them, each of which must fail the proof.
+revc-equiv-faults: $(REVC)/final.def
+	FLOW_BUILD=$(REVC) FLOW_STAGE=final $(LAYOUT) flow/write_netlist.tcl > $(REVC)/logs/write_netlist.log 2>&1
+	$(EQUIVALENCE_FAULTS) $(REVC)/final.v $(REVC)/synth_stages build/equiv_faults_mre3_revc \
+	  $(sort $(wildcard tests/faults/equiv_mre3_revc/*.fault)) -- $(REVC_RTL_FILES)
+
 else
 REVC := build/mre3_revc
 REVC_CHECKS := build/checks_mre3_revc
@@ -146,7 +153,7 @@ REVC_SETTINGS := CHECK_BUILD=$(REVC) CHECKS=$(REVC_CHECKS) CHECK_RTL=$(REVC)/rtl
   BENCH_PHASES=build/bench_phases_mre3_revc BENCH_DESIGN=$(REVC_DESIGN)
 REVC_MAKE := $(MRE3_MAKE) -f Makefile -f mre3_revc.mk $(REVC_SETTINGS)
 
-.PHONY: revc-layout revc-equiv revc-own-checks revc-test-own-checks signoff-revision-c revc-signoff-command \
+.PHONY: revc-layout revc-equiv revc-equiv-faults revc-own-checks revc-test-own-checks signoff-revision-c revc-signoff-command \
   revc-release-steps revc-ci
 
 # The base must be laid out to the end of its timing ECO stage, whose database is its final one.
@@ -156,6 +163,9 @@ revc-layout: mre3-tree revc-sources
 
 revc-equiv: revc-layout
 	+$(REVC_MAKE) revc-equiv
+
+revc-equiv-faults: revc-layout
+	+$(REVC_MAKE) revc-equiv-faults
 
 revc-signoff-command: revc-sources
 	$(REVC_SIGNOFF) --out build/signoff_full_mre3_revc

@@ -1,5 +1,5 @@
 # MODEL AND CASES
-.PHONY: scan-description doc-image cases model-test bench mutants coverage equiv ci ci-flow signoff tools-check check-route test-check-route bumps \
+.PHONY: scan-description doc-image cases model-test bench mutants coverage equiv equiv-faults ci ci-flow signoff tools-check check-route test-check-route bumps \
   bench-phases test-bench-phases layout-revision-a signoff-revision-a release-revision-a
 
 cases:
@@ -54,6 +54,15 @@ equiv: $(BUILD)/final.def
 	FLOW_STAGE=final $(LAYOUT) flow/write_netlist.tcl > $(BUILD)/logs/write_netlist.log 2>&1
 	$(EQUIVALENCE_RUN) $(BUILD)/final.v $(BUILD)/synth_stages build/equiv$(GRADE_SUFFIX) $(RTL) || \
 	  { grep -q '^flow_equivalence ' signoff/pending && echo "listed miss: flow_equivalence"; }
+
+# SEEDED FAULTS OF THE EQUIVALENCE PROOF
+# The true netlist first, then a copy of it with each fault of tests/faults/equiv_$(TARGET), each
+# of which must fail the proof. The summary lists each run's verdict and wall time.
+EQUIV_FAULT_FILES = $(sort $(wildcard tests/faults/equiv_$(TARGET)/*.fault))
+
+equiv-faults: $(BUILD)/final.def
+	FLOW_STAGE=final $(LAYOUT) flow/write_netlist.tcl > $(BUILD)/logs/write_netlist.log 2>&1
+	$(EQUIVALENCE_FAULTS) $(BUILD)/final.v $(BUILD)/synth_stages build/equiv_faults_$(TARGET) $(EQUIV_FAULT_FILES) -- $(RTL)
 
 # ROUTED FLOW GATE
 check-route: $(BUILD)/final_report.txt
