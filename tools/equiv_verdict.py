@@ -36,10 +36,10 @@ def main():
         print(f"{verdict}\tfirst difference at {first.get('candidate')} after {first.get('frames')} frames, "
               f"{len(differences)} listed, {where}")
     else:
-        codes = ", ".join(reason.get("code", "?") for reason in report.get("reasons") or [])
+        # The report's own summary of the reasons is cut short, so each is printed in full.
+        reasons = [f"{reason.get('code')}: {reason.get('detail')}" for reason in report.get("reasons") or []]
         notes = [note for note in report.get("diagnosis", {}).get("notes", []) if note.startswith("no trace")]
-        print(f"{verdict}\t{report.get('why') or 'no reason given'} ({codes or 'no reason code'})"
-              + "".join(f"; {note}" for note in notes))
+        print(f"{verdict}\t" + ("; ".join(reasons + notes) or report.get("why") or "no reason given"))
 
 
 if __name__ == "__main__":
