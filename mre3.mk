@@ -135,8 +135,10 @@ signoff: layout
 	$(MAKE) READS=3 own-checks
 	$(MAKE) READS=3 signoff-revision-c
 
+# The release passes SIGNOFF_RECORD=--record, so that these runs write their figures to
+# runs/signoff.csv, one after the other.
 signoff-command: mre3-tree
-	$(MRE3_SIGNOFF) --out build/signoff_full_mre3
+	$(MRE3_SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff_full_mre3
 
 # BENCH AT SEVERAL PHASES
 # On the derivative's RTL and testbench, with the block's script and a pair file of its own.
@@ -215,7 +217,7 @@ released-power:
 release:
 	@mkdir -p build/released_layouts
 	$(MAKE) READS=3 check-released-layouts > build/released_layouts/release.log 2>&1 & layouts=$$!; \
-	$(MAKE) READS=3 release-steps; status=$$?; \
+	$(MAKE) READS=3 SIGNOFF_RECORD=--record release-steps; status=$$?; \
 	wait $$layouts || { echo "released layouts: FAIL, see build/released_layouts"; status=1; }; \
 	cat build/released_layouts/release.log; exit $$status
 	$(MAKE) READS=3 release-bars

@@ -198,7 +198,7 @@ revc-equiv-faults: revc-layout
 	+$(REVC_MAKE) revc-equiv-faults
 
 revc-signoff-command: revc-sources
-	$(REVC_SIGNOFF) --out build/signoff_full_mre3_revc
+	$(REVC_SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff_full_mre3_revc
 
 # OWN CHECKS ON REVISION C
 # The block's own checks and the BIST fail map on revision C's layout and final netlist.
