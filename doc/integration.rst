@@ -417,14 +417,47 @@ arrivals above serves revision C too. No flop is added or moved, so the scan
 chain description is the base's.
 
 Revision C's GDS, netlists, SPEF and timing models belong to it alone, and
-the chip must take them all from the same revision. Release 1.6 builds
-revision C's GDS (``build/mre3_revc/final.gds``) and final netlist, but not
-its hand-off views: ``make READS=3 handoff`` builds the base's. Its boundary
-timing differs from the base's only through the register port's changed
-nets, and revision C's sign-off meets every port budget. Software tells the
-revisions apart by ID bits 7:4 and should read ID before it relies on CLEAR.
-On the base (revision B's function) operation 3 changes nothing, so a CLEAR
-written there is acknowledged and leaves the four flags set.
+the chip must take them all from the same revision. From release 1.7,
+``make READS=3 revc-handoff`` builds them from revision C's final layout
+into ``build/mre3_revc/handoff/``, with the same names and content as the
+base's set (see `Hand-off files`_): GDS, abstract, the Liberty models of
+both modes at SS, TT and FF, the timing and LVS netlists, SPEF, the six
+stand-alone SDC files, the scan chain description and the drop maps. The
+same check as the base's passes on them, and revision C's abstract is the
+base's, byte for byte (``make check-lef-compare`` passes all 10 of its
+checks on the two). Its boundary timing differs from the base's only
+through the register port's changed nets, and revision C's sign-off meets
+every port budget. Software tells the revisions apart by ID bits 7:4 and
+should read ID before it relies on CLEAR. On the base (revision B's
+function) operation 3 changes nothing, so a CLEAR written there is
+acknowledged and leaves the four flags set.
+
+The masks that revision C changes were read from its routed wiring and vias
+against the base's (``make READS=3 revc-mask-changes``, release 1.7 run).
+Each via counts on its cut layer and, for its landing pads, on the metal
+below and above it. A patch is a short rectangle that the router adds to a
+wire end.
+
+=====  =====================================  =====================================
+layer  shapes added                           shapes removed
+=====  =====================================  =====================================
+M1     88 via landings                        69 via landings
+V1     88 vias                                69 vias
+M2     167 wires, 27 patches, 257 landings    136 wires, 3 patches, 158 landings
+V2     169 vias                               89 vias
+M3     177 wires, 6 patches, 283 landings     89 wires, 3 patches, 105 landings
+V3     114 vias                               16 vias
+M4     60 wires, 1 patch, 114 landings        9 wires, 16 landings
+=====  =====================================  =====================================
+
+A chip whose base masks are made therefore needs new masks of M1 to M4 and
+V1 to V3, and no other. On M1 only via landings change, and no cell's own
+M1 does. The same run finds the components (every cell, its master, place
+and orientation) and the supply nets of the two layouts equal. Every other
+mask is the base's: sign-off's frozen check of revision C holds its base
+layers (the same cells in the same places, fill too), ports, pins, pin
+order, outline, placement and clock tree, and the wires, vias and fill of V4
+to M9, to the base's final layout.
 
 The bases of ``mre``, revisions A and B of both speed grades, hold no spare
 cells and stay as released. A metal-only change is therefore not possible in
@@ -953,6 +986,44 @@ shift            16.2 mW   4.90 mW          11.3 mW          own check
 Of the functional cell power, 15.8 mW is sequential, 12.3 mW combinational
 and 8.5 mW in the clock tree.
 
+Power by component
+~~~~~~~~~~~~~~~~~~
+
+Each released design's power at the workload, by component, as sign-off's
+power check gives it on the released layout in the release 1.7 run
+(runs/30). Revision B's figures come from that check alone
+(``make READS=3 released-power``), and those of ``mre3``'s base and
+revision C from their full sign-off runs. The workload is the merge pass of
+each design's bench, at the grade's core period, at TT. Figures in mW unless
+marked.
+
+==========================  ===========  ===========  ===========  =============
+component                   ``mre`` B,   ``mre`` B,   ``mre3``     ``mre3_revc``
+                            1.40 GHz     1.50 GHz     base
+==========================  ===========  ===========  ===========  =============
+total                       164.31       176.87       103.43       103.43
+internal                    99.29        106.82       62.80        62.80
+switching                   13.30        14.75        9.57         9.57
+leakage                     2.72         2.70         1.66         1.66
+clock tree                  8.54         9.88         7.23         7.23
+sequential                  15.87        17.03        11.34        11.34
+combinational               12.30        13.25        8.34         8.34
+macros (est.)               127.61       136.71       76.52        76.52
+pads                        0            0            0            0
+workload length             4,385 ns     4,090 ns     4,385 ns     4,385 ns
+energy over the workload    720.5 nJ     723.4 nJ     453.5 nJ     453.5 nJ
+==========================  ===========  ===========  ===========  =============
+
+The clock tree, sequential, combinational and macro figures add up to the
+total. Internal, switching and leakage power split the Liberty power of
+every instance, macros included, and leave out the fixed power per macro
+that the limits add (3 mW per sample macro and 0.8 mW per parameter macro,
+3.22 and 0.86 mW at 1.50 GHz), which is 49.0 mW in revision B at 1.40 GHz,
+52.6 mW at 1.50 GHz and 29.4 mW in ``mre3``. The macro figures,
+and with them the totals, are estimates, because the macros have a typical
+view only (see `Estimates`_). A chip's power budget takes the total as the
+block's functional peak, and the energy as that of one merge pass.
+
 Bumps
 ~~~~~
 
@@ -1068,18 +1139,68 @@ delay and early for every minimum delay, as the timer takes that reference
 pin. Each file names its reference registers and their arrivals in its
 header. Timed on the flat netlist, their port slacks lie within 1.6 ps of the
 committed constraints' at SS and FF in both modes (1.8 ps in the 1.50 GHz
-grade, ``make check-handoff``). The Liberty models' port slacks lie within
-1.3 ps on the optimistic side of the flat netlist's at SS, and up to 13.4 ps
-on the pessimistic side (``cfg_addr`` setup), in both modes. In the
-1.50 GHz grade these are 1.9 ps and 12.6 ps (``cfg_req`` setup). The model
+grade, ``make check-handoff``). The model
 writer drops the exceptions that name ``-through`` or ``-to`` pins (the
 maximum delays between the two functional clocks and the false path into the
 lockup latch). Those exceptions cover paths inside the block, which the
 model does not hold.
 
-In the release run the check passed all 78 of its checks in 14 sessions in
-each grade, and ``make check-lef-compare`` passed all 10 of its checks on
-the two grades' abstracts.
+Models against the flat netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check times each Liberty model, in a wrapper with its mode's
+stand-alone SDC, against the flat timing netlist with its SPEF under the
+same SDC at the same corner, and sets each port's slack on the model beside
+its slack on the flat netlist. A model slack better than the flat one is
+optimistic, and one more than 5 ps better fails the check. The bar stays
+under a quarter of the 21 ps setup uncertainty. The resets' and the
+func-mode chain input's setup checks end at ``set_max_delay`` bounds, which
+the model counts with the clock latency inside the block, so they are
+listed and not compared. The table gives, for each released design, corner
+and mode, the most pessimistic and the most optimistic port, model minus
+flat, from the release 1.7 run (runs/30).
+
+==============  ======  =====  ==================================  ==================================
+design          corner  mode   most pessimistic                    most optimistic
+==============  ======  =====  ==================================  ==================================
+``mre`` B,      SS      func   -14.3 ps, ``cfg_addr[3]`` setup     +1.3 ps, ``scan_in[8]`` hold
+1.40 GHz        SS      shift  -14.4 ps, ``cfg_addr[3]`` setup     +0.8 ps, ``scan_in[8]`` hold
+\               TT      func   -9.5 ps, ``cfg_addr[3]`` setup      +0.8 ps, ``scan_in[8]`` hold
+\               TT      shift  -9.6 ps, ``cfg_addr[3]`` setup      +0.5 ps, ``scan_in[8]`` hold
+\               FF      func   -7.4 ps, ``cfg_addr[3]`` setup      +0.5 ps, ``scan_in[8]`` hold
+\               FF      shift  -7.5 ps, ``cfg_addr[3]`` setup      +0.3 ps, ``mrg_valid`` hold
+``mre`` B,      SS      func   -12.1 ps, ``cfg_req`` setup         +1.9 ps, ``scan_in[3]`` hold
+1.50 GHz        SS      shift  -12.2 ps, ``cfg_req`` setup         +1.5 ps, ``scan_in[1]`` hold
+\               TT      func   -8.8 ps, ``cfg_wdata[0]`` setup     +1.2 ps, ``scan_in[7]`` hold
+\               TT      shift  -8.8 ps, ``cfg_wdata[0]`` setup     +0.9 ps, ``scan_in[7]`` hold
+\               FF      func   -7.3 ps, ``cfg_wdata[1]`` setup     +0.9 ps, ``scan_in[4]`` hold
+\               FF      shift  -7.4 ps, ``cfg_wdata[1]`` setup     +0.6 ps, ``scan_in[4]`` hold
+``mre3``        SS      func   -10.8 ps, ``cfg_wdata[1]`` setup    +1.5 ps, ``scan_in[5]`` hold
+base            SS      shift  -10.8 ps, ``cfg_wdata[1]`` setup    +1.3 ps, ``scan_in[0]`` hold
+\               TT      func   -7.9 ps, ``cfg_wdata[1]`` setup     +1.0 ps, ``smp_start`` hold
+\               TT      shift  -8.0 ps, ``cfg_wdata[1]`` setup     +0.8 ps, ``scan_in[0]`` hold
+\               FF      func   -6.6 ps, ``cfg_wdata[1]`` setup     +0.7 ps, ``smp_read[2]`` hold
+\               FF      shift  -6.6 ps, ``cfg_wdata[1]`` setup     +0.6 ps, ``cfg_addr[1]`` hold
+``mre3_revc``   SS      func   -14.1 ps, ``cfg_addr[7]`` setup     +3.3 ps, ``cfg_addr[3]`` hold
+\               SS      shift  -14.1 ps, ``cfg_addr[7]`` setup     +3.2 ps, ``cfg_addr[3]`` hold
+\               TT      func   -10.1 ps, ``cfg_addr[6]`` setup     +1.8 ps, ``cfg_addr[3]`` hold
+\               TT      shift  -10.1 ps, ``cfg_addr[6]`` setup     +1.8 ps, ``cfg_addr[3]`` hold
+\               FF      func   -8.1 ps, ``cfg_addr[7]`` setup      +1.2 ps, ``cfg_addr[2]`` hold
+\               FF      shift  -8.1 ps, ``cfg_addr[7]`` setup      +1.2 ps, ``cfg_addr[2]`` hold
+==============  ======  =====  ==================================  ==================================
+
+Every model is pessimistic on the register port's input setup, by 6.6 to
+14.4 ps, and optimistic by at most 3.3 ps, on hold checks. The optimism is
+largest at SS and in revision C, on ``cfg_addr`` hold through the
+decode that the ECO rewired on spare gates, and it shrinks at TT and FF.
+We have not traced its cause. A chip that times the block by its models
+should keep that much more hold margin at the inputs named.
+
+In the release 1.7 run the check passed 90 of 90 items in 18 sessions on
+each of the four designs. ``make READS=3 release`` built the views of
+``mre3``'s base and revision C, and ``make READS=3 released-handoff`` built
+revision B's again from its rebuilt layouts. ``make check-lef-compare``
+passed all 10 of its checks on revision C's abstract against the base's.
 
 Estimates
 ---------
