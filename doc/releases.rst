@@ -18,6 +18,12 @@ the run that shows it.
      - content
      - signed off
      - record
+   * - 1.7
+     - 10df7c6
+     - the hand-off of every released design: revision C's views, the models
+       at every corner, power by component; revision C's bench extended
+     - ``mre3`` and ``mre3_revc``
+     - runs/30
    * - 1.6
      - 8e0dd25
      - spare cells in ``mre3``'s base, and revision C of ``mre3`` (CLEAR) as
@@ -54,6 +60,44 @@ the run that shows it.
      - the 1.40 GHz grade
      - yes
      - runs/08
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 10df7c6, with the run record runs/30. It completes the
+hand-off of every released design and changes no RTL, no flow script that a
+layout is built from, no constraint and no limit:
+
+- Revision C's bench writes a CLEAR at the ``clk_cfg`` edge where a BIST
+  ends, with every macro passing and with the sample macros failing, and
+  holds it to the interface description's new collisions row. Three planted
+  faults fail that check alone, and 13 bad copies of the testbench make the
+  bench's own timing checks fail (``make READS=3 revc-test-bench-checks``).
+- ``make READS=3 revc-handoff`` builds revision C's hand-off views and
+  checks them. Its abstract equals the base's, and ``revc-mask-changes``
+  lists the masks that it changes (M1 to M4 and V1 to V3).
+- The hand-off check times every model against the flat netlist at SS, TT
+  and FF, on revision B's two grades, the base and revision C.
+- The integration notes give the power at the workload by component for the
+  four designs, from sign-off's power check.
+- The equivalence job's seeded faults ran on ``mre3`` and revision C, outside
+  the release (the tools notes, section Equivalence).
+- The README was cut to the design, its targets and status, and the known
+  weaknesses moved to a note of their own (`weaknesses.rst <weaknesses.rst>`__).
+
+==============================  ========================  =========================  ==========
+design                          ``make signoff``          ``signoff run --release``  signed off
+==============================  ========================  =========================  ==========
+``mre3``, base with spares      PASS, 30 passed, record   PASS, 31 passed            yes
+``mre3_revc``, revision C       PASS, 31 passed, record   PASS, 32 passed            yes
+revisions A and B, both grades  power check only          not run                    stand
+==============================  ========================  =========================  ==========
+
+Both final layouts equal release 1.6's (DEF by md5, GDS by the digest that
+leaves out the write dates), and revisions A and B were rebuilt byte for
+byte (8 of 8). Not run for the release: chip-level LVS with the
+macros filled in, the seeded faults on revision B, and the sign-off of
+revisions A and B beyond its power check.
 
 Release 1.6
 -----------

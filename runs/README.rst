@@ -74,6 +74,9 @@ run    grade  commit    stage reached        WNS (ps)    TNS (ps)  hold      ove
                         --record, own
 36     1.40   8e0dd25   mre3 and mre3_revc:  +26.5       0         +7.8      0         0      6,824      29_release_1_6
                         make release
+37     1.40   10df7c6   mre3 and mre3_revc:  +26.5       0         +7.8      0         0      6,824      30_release_1_7
+                        make release,
+                        sign-off --record
 =====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
 
 Runs 17 to 22 are revision B, built by the ECO on the grade's routed layout
@@ -92,7 +95,9 @@ Revision C's area is the base's, since the ECO adds no cell. Runs 32 and 34
 are one layout, built in the working checkout with the flow files of commit
 9e2a18b; run 34 recorded the ``mre3`` rows of runs/signoff.csv. Runs 33 and 35
 are one revision C layout; run 35 recorded the ``mre3_revc`` rows. Run 36,
-the release, built both layouts byte for byte.
+the release, built both layouts byte for byte. Run 37 is release 1.7,
+which built the same two layouts byte for byte again and recorded both
+designs' figures with ``--record``.
 
 Runs 27 to 31 are ``mre3`` in release 1.5. Run 27 read release 1.4's layout
 with the own checks' extraction mended; its slack is that layout's sign-off.
