@@ -4,8 +4,8 @@ Multi-read defect repair engine: known weaknesses
 The block ``mre`` is released as revision B in two speed grades, 1.40 GHz and
 1.50 GHz (release 1.3). The three-read derivative ``mre3`` is released as a
 base with spare cells, and its revision C (``mre3_revc``) as a metal-only
-change on that base (release 1.6). Each of them signed off with SIGNOFF PASS,
-and no check fails on any of them. The weaknesses below stand all the same.
+change on that base (release 1.6, signed off again in release 1.7). Each of
+them signed off with SIGNOFF PASS, and no check fails on any of them. The weaknesses below stand all the same.
 Each entry says what the weakness is, why it stands, and which run shows it.
 Figures marked (est.) rest on the SRAM macros' typical-only view.
 
@@ -98,9 +98,6 @@ mre3_revc, revision C
   rerouted nets beside the tree. Shown by
   `runs/28 <../runs/28_mre3_revc_eco.rst>`__ and the design review, finding
   R32.
-- No hand-off views. Release 1.6 builds revision C's GDS and final netlist
-  but not its hand-off views, and ``make READS=3 handoff`` builds the
-  base's. Shown by `runs/29 <../runs/29_release_1_6.rst>`__.
 
 Testbench
 ---------
@@ -153,8 +150,8 @@ C share:
 - The fixed ID and CAPTURE values tie the testbench copy to ``mre3``. Shown
   by `runs/23 <../runs/23_mre3_registers_within_reads.rst>`__.
 
-Revision C's testbench patch (mre3/revc_tb.patch), as run in release 1.6
-(`runs/29 <../runs/29_release_1_6.rst>`__, and the design review, finding
+Revision C's testbench patch (mre3/revc_tb.patch), as run in release 1.7
+(`runs/30 <../runs/30_release_1_7.rst>`__, and the design review, finding
 R31, for its planted faults):
 
 - Existing tests changed. The patch realigns five accesses by one
@@ -163,12 +160,27 @@ R31, for its planted faults):
   check was removed or loosened beyond the operation 3 and ID checks.
 - A register port reset during a CLEAR's handshake has the outcome of a
   reset alone, so only one planted fault is specific to that case.
-- Checks never seen to fail. Some of the bench's own timing checks (a late
-  access, a wrong request edge, reading trials that disagree), and the
-  checks that ``smp_ready`` stays high and THRESHOLD reads its reset value
-  after that reset, were never seen to fail.
-- A CLEAR at the edge where a BIST ends is not tried. The interface
-  description gives its outcome.
+- Bench-side checks never seen to fail. The timing checks that release 1.6
+  listed (a late access, a wrong request edge, reading trials that disagree,
+  and ``smp_ready`` and THRESHOLD after a register port reset during a CLEAR)
+  now fail on bad copies of the testbench (``make READS=3
+  revc-test-bench-checks``). Others have still not been seen to fail,
+  although an input could make each of them fail: in the BIST end trials,
+  BUSY falling with DONE, a BIST that is not running, ``smp_ready`` still low
+  and STATUS after the START written during the BIST; elsewhere, a missing
+  ``clk_cfg`` edge, a flag already set at the first read, a flag not seen in
+  40 cycles, a CLEAR too early for the edge before, the run end's third-edge
+  and copy checks, and in the reset-during-CLEAR case the first sampled
+  reset edge, the acknowledge after the last low sample and STATUS after the
+  reset.
+- CLEAR at a BIST's end. The CLEAR is aimed at the edge where DONE is set,
+  found by two reading trials, and the trials must agree. On a correct
+  design a CLEAR one edge earlier gives the same outcome, so that the CLEAR
+  falls on the edge itself rests on the agreeing trials and on the planted
+  faults that it catches. ABORTED cannot be set before this CLEAR, since a
+  core reset would cut the BIST short, so it is checked only as staying
+  clear. The failing case takes the nine sample macros failing on the upset
+  row of the macro model, and no parameter macro fails there.
 - At the pair 0.660 ns and 1.75 ns, edges of ``clk_cfg`` and ``clk_core``
   fall in one time step every 33 ``clk_cfg`` cycles, and the run-end check
   then accepts DONE one edge earlier.
@@ -182,11 +194,19 @@ These apply to every released design.
   because the rule that checks them had to be switched off for a design with
   six clocks. Shown in the tools notes, section Equivalence
   (`tools/README.rst <../tools/README.rst>`__).
-- Undecided seeded faults. Two faults seeded into the final netlist far from
-  the ports ended undecided rather than failing with a trace. The job fails
-  on them, since only a proof passes, but gives no trace. The seeded faults
-  ran once, for release 1.0 (`runs/08 <../runs/08_release.rst>`__), and are
-  recorded in the tools notes, section Equivalence.
+- Undecided seeded faults. Faults seeded into a final netlist far from the
+  ports end undecided rather than failing with a trace. The job fails on
+  them, since only a proof passes, but gives no trace. On ``mre`` two of
+  three did so for release 1.0 (`runs/08 <../runs/08_release.rst>`__). On
+  ``mre3`` the same three kinds (an output FIFO bit, a correction pipeline
+  bit, a gate before the sequencer's SEGMAP result) ended undecided at
+  300 s, the FIFO bit at 1500 s too, and only a register port fault gave a
+  trace. On revision C a fault in the CLEAR decode ended undecided at 300
+  and 1500 s, while a fault in the ID read gates and one in the FIFO gave
+  traces. Shown in the tools notes, section Equivalence
+  (`tools/README.rst <../tools/README.rst>`__), from ``make READS=3
+  equiv-faults`` and ``revc-equiv-faults``, which are not part of CI or the
+  release.
 - Typical-only SRAM view. The SRAM macros have one typical view, so every
   macro figure is an estimate: the macro read and write paths, the arrival
   at the macro clock pins (the latest sink of each insertion delay in the
@@ -202,11 +222,18 @@ These apply to every released design.
   integration notes, section Hand-off files, give this from the release 1.2
   run (`runs/16 <../runs/16_release_1_2.rst>`__), whose record does not
   quote it.
-- Pessimistic hand-off models. The Liberty models are up to 15.8 ps more
-  pessimistic than the flat netlist, on register port input setup
-  (``cfg_addr``). Shown by `runs/15 <../runs/15_handoff_sdc.rst>`__. The
-  integration notes, section Hand-off files, give 13.4 ps (``cfg_addr``
-  setup) and 12.6 ps (``cfg_req`` setup) for the two grades of release 1.2.
+- Pessimistic hand-off models. The Liberty models are up to 14.4 ps more
+  pessimistic than the flat netlist at SS, on the register port's input
+  setup (``cfg_addr``, ``cfg_req`` and ``cfg_wdata``), and 7 to 10 ps at TT
+  and FF. Shown by the release 1.7 run
+  (`runs/30 <../runs/30_release_1_7.rst>`__) and the integration notes,
+  section Models against the flat netlist.
+- Optimistic hand-off models within the bar. Every model is up to 3.3 ps
+  more optimistic than the flat netlist on some hold check, most in
+  revision C at SS (``cfg_addr`` through the decode that the ECO rewired).
+  The hand-off check fails only above 5 ps, and the cause of the optimism
+  has not been traced. Shown by the release 1.7 run
+  (`runs/30 <../runs/30_release_1_7.rst>`__).
 - Clock gates in the hand-off check. The plain timer passes no rising edge
   through a clock gate whose test enable is held at 1. The hand-off check
   therefore cuts each gate's test enable from ``scan_en``, holds it at 0,
@@ -217,16 +244,17 @@ These apply to every released design.
 Not run for the releases, as each run record lists:
 
 - A chip-level LVS of the LVS netlist against a GDS with the macros filled
-  in (`runs/29 <../runs/29_release_1_6.rst>`__).
-- The hand-off models against the flat netlist at TT and FF. They were
-  compared at SS (`runs/29 <../runs/29_release_1_6.rst>`__).
-- The equivalence job's seeded faults on ``mre3`` and on revision B
-  (`runs/18 <../runs/18_release_1_3.rst>`__,
-  `runs/29 <../runs/29_release_1_6.rst>`__).
+  in (`runs/30 <../runs/30_release_1_7.rst>`__).
+- The equivalence job's seeded faults on revision B
+  (`runs/18 <../runs/18_release_1_3.rst>`__). They ran once on ``mre3`` and
+  revision C, outside the release (the tools notes, section Equivalence).
+  The script that seeds them stops on a missing instance, pin or cell, which
+  was tried by hand and has no committed bad case.
 - The closure report of revision B (`runs/18 <../runs/18_release_1_3.rst>`__).
 - The sign-off of revisions A and B after release 1.3. Their layouts were
   rebuilt and found equal to release 1.3's, byte for byte
-  (`runs/29 <../runs/29_release_1_6.rst>`__).
-- CI after commit 597392f. CI last passed there, in 29.5 minutes with the
-  release run beside it. The commits after it up to release 1.6 (8e0dd25)
-  add the recorded sign-off figures and documents.
+  (`runs/30 <../runs/30_release_1_7.rst>`__). Sign-off's power check ran
+  on them alone.
+- CI on the commits after release 1.7's (10df7c6), where it passed in
+  36 min 7 s beside the release run. Those commits add the recorded figures
+  and documents.

@@ -50,18 +50,18 @@ typical-only view (the specification, section Macro timing model).
 | coverage | 90% lines and branches | 99.2% lines, 98.9% branches | 99.2%, 98.9% | 99.2%, 98.9% | 99.2%, 98.9% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off |
 | cells | about 80,000 (mre3: ceiling 104,000) | 58,192 synthesized (patched RTL), 64,302 placed | 59,694 synthesized, 64,773 placed | 38,766 synthesized, 45,142 placed (480 spares) | 38,810 synthesized (revision C RTL), 45,142 placed | sign-off |
-| power at the workload |  | 164.3 mW, 127.6 mW macros (est.) | 176.9 mW, 136.7 mW macros (est.) | 103.4 mW, 76.5 mW macros (est.) | 103.4 mW, 76.5 mW macros (est.) | sign-off |
+| power at the workload |  | 164.3 mW, 127.6 mW macros (est.) [R] | 176.9 mW, 136.7 mW macros (est.) [R] | 103.4 mW, 76.5 mW macros (est.) | 103.4 mW, 76.5 mW macros (est.) | sign-off |
 | ECO: cells moved, removed | 0 | 0 moved, 0 removed, 0 resized | 0, 0, 0 | - | 0, 0, 0 | sign-off (frozen, goal) |
 | ECO: cells added | <= 500, and 0 in mre3_revc | 245 (39 registers, 6 hold cells) | 249 (39 registers, 6 hold cells) | - | 0 (22 spare gates rewired) [E] | sign-off (goal), ECO report |
 | ECO: nets routed again | mre3_revc: the ECO's list, on M1 to M4 | 347 (sign-off); 318, 201 new (ECO) [P] | 352 (sign-off); 324, 200 new (ECO) [P] | - | 49 (sign-off); 50 listed, 22 new, 401.8 um on M2 to M4 [E] | sign-off (frozen), ECO report |
 | ECO: setup and hold, before and after |  | +27.4 to +27.4 ps, hold +6.1 to +6.1 ps [P] | +15.8 to +15.8 ps, shift hold +3.9 to +4.3 ps [P] | - | +26.5 to +26.5 ps, hold +7.8 to +7.8 ps | sign-off of both layouts |
 
-**[R]** is the current release run, release 1.6 at commit 8e0dd25 ([runs/29](runs/29_release_1_6.rst)),
-which rebuilt the layouts of [runs/27](runs/27_mre3_spare_base.rst) and [runs/28](runs/28_mre3_revc_eco.rst)
-byte for byte and read the own clock check, with via resistance, on revision B's rebuilt
-layouts. **[B]** is release 1.3 at commit 885e827 ([runs/18](runs/18_release_1_3.rst)), **[P]**
-revision B's ECO ([runs/17](runs/17_eco_revision_b.rst)) and **[E]** revision C's ECO ([runs/28](runs/28_mre3_revc_eco.rst)).
-Revision A's figures are in the integration notes, and release 1.5's in the release history.
+**[R]** is release 1.7 at commit 10df7c6 ([runs/30](runs/30_release_1_7.rst)), which rebuilt
+the layouts of [runs/27](runs/27_mre3_spare_base.rst) and [runs/28](runs/28_mre3_revc_eco.rst)
+byte for byte and read revision B's rebuilt layouts. **[B]** is release 1.3 at 885e827
+([runs/18](runs/18_release_1_3.rst)), **[P]** revision B's ECO ([runs/17](runs/17_eco_revision_b.rst))
+and **[E]** revision C's ECO ([runs/28](runs/28_mre3_revc_eco.rst)). The integration notes hold
+revision A's figures, the power by component and the models against the flat netlist.
 
 ## Status
 
@@ -69,18 +69,18 @@ Revision A's figures are in the integration notes, and release 1.5's in the rele
 | --- | --- | --- | --- | --- |
 | `mre` revision A, both grades | 1.2 | f33871a | SIGNOFF PASS, 31 passed, each grade | [runs/16](runs/16_release_1_2.rst) |
 | `mre` revision B, both grades | 1.3 | 885e827 | SIGNOFF PASS, 32 passed, each grade | [runs/18](runs/18_release_1_3.rst) |
-| `mre3`, base with spares | 1.6 | 8e0dd25 | SIGNOFF PASS, 31 passed, in `make signoff READS=3` and the release bars | [runs/27](runs/27_mre3_spare_base.rst), [runs/29](runs/29_release_1_6.rst) |
-| `mre3_revc`, revision C | 1.6 | 8e0dd25 | SIGNOFF PASS, 32 passed, in `make signoff READS=3` and the release bars | [runs/28](runs/28_mre3_revc_eco.rst), [runs/29](runs/29_release_1_6.rst) |
+| `mre3`, base with spares | 1.7 | 10df7c6 | SIGNOFF PASS in `make signoff READS=3` (30 passed, recorded) and SIGNOFF PASS (31 passed) in the release bars | [runs/27](runs/27_mre3_spare_base.rst), [runs/30](runs/30_release_1_7.rst) |
+| `mre3_revc`, revision C | 1.7 | 10df7c6 | SIGNOFF PASS in `make signoff READS=3` (31 passed, recorded) and SIGNOFF PASS (32 passed) in the release bars | [runs/28](runs/28_mre3_revc_eco.rst), [runs/30](runs/30_release_1_7.rst) |
 
-Closed: release 1.6 lays out `mre3`'s base again with 480 spare cells in 32 clusters,
-superseding release 1.5's layout (commit daab491, [runs/26](runs/26_release_1_5.rst)).
-Revision C ([RTL](mre3/revc_rtl.patch), [testbench](mre3/revc_tb.patch)) is the ECO
-[flow/eco_clear.tcl](flow/eco_clear.tcl), which rewires 22 spare gates and routes 50 nets
-on M2 to M4. Revisions A and B stay released, their four layouts rebuilt equal to release
-1.3's (`make READS=3 check-released-layouts`, 8 of 8). Revision A's RTL is frozen at
-c22cba2, and revision B's adds [eco/rtl.patch](eco/rtl.patch). The die, macros and pins of
-release 1.0 ([views/mre.pins](views/mre.pins)) and of `mre3` ([views/mre3.pins](views/mre3.pins))
-are fixed. The design is one flat level, so there is no hierarchy to time flat.
+Closed: release 1.7 completes the hand-off. Revision C's views (`make READS=3 revc-handoff`)
+are built and checked, its abstract equals the base's, and it changes the masks M1 to M4
+and V1 to V3 alone. The models were timed against the flat netlist at SS, TT and FF on all
+four designs, and power is given by component, both in the integration notes. Revision C's
+bench tries a CLEAR at a BIST's end. Both `mre3` layouts equal release 1.6's, which added
+480 spare cells and made revision C ([RTL](mre3/revc_rtl.patch), [testbench](mre3/revc_tb.patch))
+by the ECO [flow/eco_clear.tcl](flow/eco_clear.tcl). Revisions A and B stay released, rebuilt
+equal to release 1.3's (8 of 8). The pins of `mre` ([views/mre.pins](views/mre.pins)) and
+`mre3` ([views/mre3.pins](views/mre3.pins)) are fixed, and the design is one flat level.
 
 Open: nothing of the targets. What each release did not run is in the release history,
 and every weakness, with its run, is in [doc/weaknesses.rst](doc/weaknesses.rst):
@@ -88,10 +88,12 @@ and every weakness, with its run, is in [doc/weaknesses.rst](doc/weaknesses.rst)
 - `mre` revision B: setup 8.9 and 10.5 ps below release 1.1's, shift hold +4.3 ps at
   1.50 GHz, group muxes at the top of the strip, sign-off's equivalence partly random.
 - `mre3`'s base: hold +7.8 ps on a 5 ps ECO margin, a spare flop as the earliest sink.
-  `mre3_revc`: an ECO script bound to its base, 22 spare gates, no hand-off views.
-- Testbench: surviving mutants, late result copies unseen, gaps in the ERASED, BIST_FAIL
-  and CLEAR checks. Flow and hand-off: no glitch check in equivalence, typical-only SRAM
-  views, equal SPEF corners, pessimistic hand-off models, no chip-level LVS.
+  `mre3_revc`: an ECO script bound to its base, 22 spare gates.
+- Testbench: surviving mutants, late result copies unseen, gaps in the ERASED and
+  BIST_FAIL checks, bench-side checks of revision C still never seen to fail.
+- Flow and hand-off: no glitch check in equivalence, seeded faults far from the ports
+  undecided, typical-only SRAM views, equal SPEF corners, models up to 3.3 ps optimistic
+  on hold (cause not traced) and pessimistic on setup, no chip-level LVS.
 
 ## Building
 
@@ -102,7 +104,7 @@ release` adds the release steps and bars (`signoff-revision-a` and `release-revi
 for revision A). With `READS=3` they cover `mre3`'s base and revision C (`revc-layout`,
 and `revc-sources`, `revc-bench`, `revc-coverage`, `revc-mutants` for its patched copies).
 `own-checks` and `test-own-checks` run the own checks and their bad inputs, and `handoff`
-and `check-handoff` build and check the hand-off views.
+and `check-handoff` (`revc-handoff` for revision C) build and check the hand-off views.
 
 ## Test command
 
@@ -111,8 +113,9 @@ run signoff/mre.toml --only lock,design,bench,coverage,mutants` and each other b
 (`--only lock,design,bench`), `make bench-phases` with its bad case, and per grade the
 flow through detailed routing with the floorplan check, `signoff run --early`, the
 routed-flow gate, revision B's ECO and each netlist's equivalence with its RTL. `make
-READS=3 ci` and `revc-ci` do the same for `mre3` and revision C. CI last passed in 29.5
-minutes at 597392f, and the commits after it up to 8e0dd25 add figures and documents.
+READS=3 ci` and `revc-ci` do the same for `mre3` and revision C, with revision C's bad
+bench cases. CI passed in 36 min 7 s at 10df7c6, the release commit, beside the release run;
+the commits after it add figures and documents.
 
 ## Tools
 
