@@ -1193,8 +1193,17 @@ Every model is pessimistic on the register port's input setup, by 6.6 to
 14.4 ps, and optimistic by at most 3.3 ps, on hold checks. The optimism is
 largest at SS and in revision C, on ``cfg_addr`` hold through the
 decode that the ECO rewired on spare gates, and it shrinks at TT and FF.
-We have not traced its cause. A chip that times the block by its models
-should keep that much more hold margin at the inputs named.
+The place-and-route tool writes the models with its own timer, and the
+check times the flat netlist with OpenROAD's, as sign-off does. Both read
+the same SPEF, but on some nets they calculate different delays. On the
+worst case, ``cfg_addr[3]`` into ``u_regs.rdata[4]`` in revision C at SS,
+the place-and-route timer gives 1.3 ps more data delay, a clock arrival
+1.3 ps earlier and a hold time 0.7 ps shorter, which add up to the model's
+3.3 ps. Choosing OpenROAD's delay calculation in the model's session changes
+nothing there. A model written by OpenROAD from the final DEF, tried once
+for revision C's functional mode at SS, came out more than 20 ps optimistic
+at most ports, so it is no remedy as it stands. A chip that times the block
+by its models should keep 3.3 ps more hold margin at the inputs named.
 
 In the release 1.7 run the check passed 90 of 90 items in 18 sessions on
 each of the four designs. ``make READS=3 release`` built the views of

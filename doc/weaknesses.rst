@@ -231,9 +231,12 @@ These apply to every released design.
 - Optimistic hand-off models within the bar. Every model is up to 3.3 ps
   more optimistic than the flat netlist on some hold check, most in
   revision C at SS (``cfg_addr`` through the decode that the ECO rewired).
-  The hand-off check fails only above 5 ps, and the cause of the optimism
-  has not been traced. Shown by the release 1.7 run
-  (`runs/30 <../runs/30_release_1_7.rst>`__).
+  The hand-off check fails only above 5 ps. The models are written by the
+  place-and-route tool's timer, which calculates some nets' delays
+  differently from OpenROAD's timer that times the flat netlist, and a model
+  written by OpenROAD from the DEF, tried once, was far more optimistic.
+  Shown by the release 1.7 run (`runs/30 <../runs/30_release_1_7.rst>`__)
+  and the integration notes, section Models against the flat netlist.
 - Clock gates in the hand-off check. The plain timer passes no rising edge
   through a clock gate whose test enable is held at 1. The hand-off check
   therefore cuts each gate's test enable from ``scan_en``, holds it at 0,

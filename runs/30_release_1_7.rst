@@ -173,4 +173,9 @@ What was not run
 - Chip-level LVS with the macros filled in.
 - The seeded faults on revision B, and the sign-off of revisions A and B
   beyond its power check: their layouts are release 1.3's, byte for byte.
-- The cause of the models' optimism on hold, up to 3.3 ps, was not traced.
+- A remedy for the models' optimism on hold, up to 3.3 ps. After the run we
+  traced it to the place-and-route timer, which writes the models and
+  calculates some nets' delays differently from OpenROAD's timer that times
+  the flat netlist (the integration notes, section Models against the flat
+  netlist). A model written by OpenROAD from the final DEF, tried once, was
+  more than 20 ps optimistic at most ports.

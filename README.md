@@ -93,7 +93,7 @@ and every weakness, with its run, is in [doc/weaknesses.rst](doc/weaknesses.rst)
   BIST_FAIL checks, bench-side checks of revision C still never seen to fail.
 - Flow and hand-off: no glitch check in equivalence, seeded faults far from the ports
   undecided, typical-only SRAM views, equal SPEF corners, models up to 3.3 ps optimistic
-  on hold (cause not traced) and pessimistic on setup, no chip-level LVS.
+  on hold (the layout tool's timer) and pessimistic on setup, no chip-level LVS.
 
 ## Building
 
