@@ -258,6 +258,6 @@ Not run for the releases, as each run record lists:
   rebuilt and found equal to release 1.3's, byte for byte
   (`runs/30 <../runs/30_release_1_7.rst>`__). Sign-off's power check ran
   on them alone.
-- CI on the commits after release 1.7's (10df7c6), where it passed in
-  36 min 7 s beside the release run. Those commits add the recorded figures
-  and documents.
+- CI on the commits after ae60844. CI passed at release 1.7's commit
+  (10df7c6) in 36 min 7 s beside the release run, and at ae60844 in
+  22 min 25 s. The commits after it change documents and the tools notes.

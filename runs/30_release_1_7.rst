@@ -161,7 +161,8 @@ Run beside the release
 ----------------------
 
 CI (``.ci/run`` on a clean clone of 10df7c6 with an empty HOME) passed in
-36 min 7 s while the release ran. The seeded faults of the equivalence job
+36 min 7 s while the release ran, and again at ae60844, which adds this
+record's figures to the documents, in 22 min 25 s. The seeded faults of the equivalence job
 ran once on the release 1.6 layouts, outside the release (the tools notes,
 section Equivalence): on ``mre3`` one of four faults gave a trace and three
 ended undecided, and on revision C two of three gave a trace and one ended

@@ -97,25 +97,22 @@ and every weakness, with its run, is in [doc/weaknesses.rst](doc/weaknesses.rst)
 
 ## Building
 
-Each stage is a make target (`synth`, `floorplan`, `place`, `cts`, `route`, `gds`,
-`report`), with `GRADE=fast` for 1.50 GHz or `READS=3` for `mre3`. `make signoff` builds
-revision A, makes revision B by its ECO and signs it off with the own checks, and `make
-release` adds the release steps and bars (`signoff-revision-a` and `release-revision-a`
-for revision A). With `READS=3` they cover `mre3`'s base and revision C (`revc-layout`,
-and `revc-sources`, `revc-bench`, `revc-coverage`, `revc-mutants` for its patched copies).
-`own-checks` and `test-own-checks` run the own checks and their bad inputs, and `handoff`
-and `check-handoff` (`revc-handoff` for revision C) build and check the hand-off views.
+Each stage is a make target (`synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `report`),
+with `GRADE=fast` for 1.50 GHz or `READS=3` for `mre3`. `make signoff` builds revision A, makes
+revision B by its ECO and signs it off with the own checks, and `make release` adds the release
+steps and bars. With `READS=3` they cover `mre3`'s base and revision C (`revc-layout`,
+`revc-bench`). `own-checks` and `test-own-checks` run the own checks and their bad inputs, and
+`handoff` and `check-handoff` (`revc-handoff` for revision C) build and check the hand-off views.
 
 ## Test command
 
-`.ci/run` installs what is missing and runs `make ci`: the model's self-test, `signoff
-run signoff/mre.toml --only lock,design,bench,coverage,mutants` and each other bench
-(`--only lock,design,bench`), `make bench-phases` with its bad case, and per grade the
-flow through detailed routing with the floorplan check, `signoff run --early`, the
-routed-flow gate, revision B's ECO and each netlist's equivalence with its RTL. `make
-READS=3 ci` and `revc-ci` do the same for `mre3` and revision C, with revision C's bad
-bench cases. CI passed in 36 min 7 s at 10df7c6, the release commit, beside the release run;
-the commits after it add figures and documents.
+`.ci/run` installs what is missing and runs `make ci`: the model's self-test, each bench
+through `signoff run ... --only lock,design,bench` (with coverage and mutants for `mre`),
+`make bench-phases` with its bad case, and per grade the flow through detailed routing with
+the floorplan check, `signoff run --early`, the routed-flow gate, revision B's ECO and each
+netlist's equivalence with its RTL. `make READS=3 ci` and `revc-ci` do the same for `mre3` and
+revision C, with revision C's bad bench cases. CI passed in 36 min 7 s at 10df7c6, the release commit,
+beside the release run, and in 22 min 25 s at ae60844; the later commits change documents.
 
 ## Tools
 
