@@ -251,7 +251,7 @@ CLEAR while the core is in reset                     taken and never refused, th
                                                      stays set
 CLEAR at the edge of an end, abort or refusal        that event's flag stays set, and the other
                                                      flags clear
-CLEAR at the edge where a BIST ends                 DONE and LAST_BIST stay set, BIST_PASS stays
+CLEAR at the edge where a BIST ends                  DONE and LAST_BIST stay set, BIST_PASS stays
                                                      set if no macro failed and reads 0 if one did,
                                                      BIST_FAIL takes the BIST's copy, and REFUSED
                                                      and ABORTED clear
