@@ -64,6 +64,29 @@ equiv-faults: $(BUILD)/final.def
 	FLOW_STAGE=final $(LAYOUT) flow/write_netlist.tcl > $(BUILD)/logs/write_netlist.log 2>&1
 	$(EQUIVALENCE_FAULTS) $(BUILD)/final.v $(BUILD)/synth_stages build/equiv_faults_$(TARGET) $(EQUIV_FAULT_FILES) -- $(RTL)
 
+# Each fault file of tests/cases/seed_fault_bad names an instance, a pin or a cell that the small
+# netlist there lacks. Seeding must stop on each with the message that cases.txt gives, so that a
+# crash or another stop does not count.
+SEED_FAULT_BAD := build/seed_fault_bad
+SEED_FAULT_CASES := tests/cases/seed_fault_bad
+
+.PHONY: test-seed-fault
+test-seed-fault:
+	@rm -rf $(SEED_FAULT_BAD) && mkdir -p $(SEED_FAULT_BAD)
+	@grep -Ev '^(#|$$)' $(SEED_FAULT_CASES)/cases.txt | { passed=0; failed=0; \
+	  while read -r name message; do \
+	    log=$(SEED_FAULT_BAD)/$$name.log; \
+	    if python3 scripts/seed_fault.py $(SEED_FAULT_CASES)/$$name.fault $(SEED_FAULT_CASES)/netlist.v \
+	        $(SEED_FAULT_BAD)/$$name.v > $$log 2>&1; then \
+	      echo "FAIL  $$name: seeded, expected to stop with '$$message'"; failed=$$((failed + 1)); \
+	    elif grep -qxF -- "seed_fault: $$message" $$log; then \
+	      echo "PASS  $$name: $$message"; passed=$$((passed + 1)); \
+	    else \
+	      echo "FAIL  $$name: $$(tail -1 $$log), expected '$$message'"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0 && test $$passed -gt 0; }
+
 # ROUTED FLOW GATE
 check-route: $(BUILD)/final_report.txt
 	tclsh scripts/check_route.tcl $(BUILD)/final_report.txt
@@ -77,7 +100,7 @@ test-check-route:
 # depend on the period, so they run once. The bench also runs at every pair of the pair file.
 # Revision B runs its bench at every pair too, and its bench and ECO on each grade's routed layout.
 # The three-read derivative runs its bench, and its flow through detailed routing and equivalence.
-ci: tools-check model-test
+ci: tools-check model-test test-seed-fault
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci$(GRADE_SUFFIX)
 	$(MAKE) GRADE=fast bench
 	$(MAKE) bench-phases test-bench-phases
