@@ -207,6 +207,40 @@ released-power:
 	status=0; wait $$standard || status=1; wait $$fast || status=1; \
 	tail -n 2 build/released_layouts/power_*.log; exit $$status
 
+# EVERY RELEASED LAYOUT AGAINST RELEASE 1.7
+# Revisions A and B of both grades as above, mre3's base through its timing ECO stage and revision
+# C's ECO are built again without sign-off, and each final DEF and GDS must equal release 1.7's.
+# The three builds share no folder, so make -j3 runs them side by side, four flow threads each.
+RELEASED_LAYOUTS := build/released_layouts
+RELEASED_DIGESTS := views/release_1_7.digests
+
+.PHONY: released-layouts-digests test-released-layouts-digests released-layouts-standard released-layouts-fast \
+  released-layouts-mre3
+
+released-layouts-digests: released-layouts-standard released-layouts-fast released-layouts-mre3
+	$(RUN_CHECK) $(RELEASED_LAYOUTS)/digests_1_7.log python3 scripts/layout_digest.py $(RELEASED_DIGESTS)
+
+released-layouts-standard released-layouts-fast: released-layouts-%:
+	@mkdir -p $(RELEASED_LAYOUTS)
+	$(MAKE) READS=5 GRADE=$* layout-revision-a revb-gds > $(RELEASED_LAYOUTS)/build_$*.log 2>&1 || \
+	  { echo "revisions A and B, GRADE=$*, did not build: $(RELEASED_LAYOUTS)/build_$*.log"; exit 1; }
+
+released-layouts-mre3:
+	@mkdir -p $(RELEASED_LAYOUTS)
+	+{ $(MAKE) READS=3 layout && $(REVC_MAKE) revc-eco revc-gds; } > $(RELEASED_LAYOUTS)/build_mre3.log 2>&1 || \
+	  { echo "mre3's base or revision C did not build: $(RELEASED_LAYOUTS)/build_mre3.log"; exit 1; }
+
+# A copy of the base's DEF with one line more must fail.
+test-released-layouts-digests:
+	@mkdir -p $(RELEASED_LAYOUTS)/bad
+	cp $(MRE3)/final.def $(RELEASED_LAYOUTS)/bad/final.def
+	echo "# one line more" >> $(RELEASED_LAYOUTS)/bad/final.def
+	grep ' $(MRE3)/final.def$$' $(RELEASED_DIGESTS) | sed 's# $(MRE3)/# $(RELEASED_LAYOUTS)/bad/#' \
+	  > $(RELEASED_LAYOUTS)/bad/release_1_7.digests
+	! $(RUN_CHECK) $(RELEASED_LAYOUTS)/bad/digests.log python3 scripts/layout_digest.py $(RELEASED_LAYOUTS)/bad/release_1_7.digests
+	@$(call EXPECT_FAILURE,$(RELEASED_LAYOUTS)/bad/digests.log)
+	@rm $(RELEASED_LAYOUTS)/bad/final.def
+
 # RELEASE
 # The released layouts build in the background from the start, beside the derivative's steps:
 # the sign-off above, the floorplan and early checks, the hand-off views with their check and the
