@@ -808,6 +808,13 @@ only with the clocks stopped. The reset pins are covered under `Resets`_.
 The block's setup and hold analysis carries 21 ps of setup and 8 ps of
 hold uncertainty, a 5% derate on cells and nets, and 10% on the macros.
 
+A chip that times hold at the block's ports with the hand-off models must
+keep 3.3 ps more hold margin there than the models report, at every corner
+and in both modes. The models can read a hold slack up to that much better
+than the flat netlist does, on revision C's ``cfg_addr[3]`` at SS (see
+`Models against the flat netlist`_). The models do not carry this margin
+themselves.
+
 Resets
 ------
 
@@ -1202,8 +1209,8 @@ the place-and-route timer gives 1.3 ps more data delay, a clock arrival
 3.3 ps. Choosing OpenROAD's delay calculation in the model's session changes
 nothing there. A model written by OpenROAD from the final DEF, tried once
 for revision C's functional mode at SS, came out more than 20 ps optimistic
-at most ports, so it is no remedy as it stands. A chip that times the block
-by its models should keep 3.3 ps more hold margin at the inputs named.
+at most ports, so it is no remedy as it stands. The hold margin that a chip
+must keep for it is given under `Port budgets`_.
 
 In the release 1.7 run the check passed 90 of 90 items in 18 sessions on
 each of the four designs. ``make READS=3 release`` built the views of
