@@ -221,6 +221,15 @@ Note that a CLEAR after a passing BIST leaves LAST_BIST set and BIST_FAIL at
 0 while BIST_PASS reads 0. Software that needs a BIST's verdict reads it with
 DONE, before it clears the flags.
 
+Low-power layout of revision B
+------------------------------
+
+The level ``mre_low_power`` is revision B at 1.40 GHz, laid out again with
+more register clock gates inside the block. Its ports, registers, timing and
+collisions are those of revision B, and ID reads 0x4D524515. ``scan_en`` is
+the test enable of the added gates as well, so in shift every flop shifts as
+in revision B.
+
 Collisions
 ----------
 

@@ -461,7 +461,9 @@ BIST, capture. A gate's enable is the unit's activity, its domain's reset, or
 any word, divider step or write still in the unit's pipeline. The sequencer,
 the credits, the FIFO, the reset distribution, the handshakes and the BIST
 select of the macro inputs are never gated, and neither is the erasure counter
-of revision B.
+of revision B. The low-power layout of revision B adds gates of its own to
+register banks of the sequencer, the FIFO, the read slices and the register
+port (see `Low-power layout of revision B`_).
 
 Test
 ----
@@ -1140,3 +1142,76 @@ ECO's list of changed nets. The faults planted for the bench are:
 Every target of the block holds for revision C as for the base. The own
 checks, the shift simulation through every chain and the BIST on the
 netlist run on revision C's layout and netlist.
+
+Low-power layout of revision B
+------------------------------
+
+The level ``mre_low_power`` is revision B at 1.40 GHz, with revision B's
+function, ID and top module, laid out again from synthesis. Its RTL is
+revision B's with one more patch, ``low_power/rtl.patch``, which changes the
+clocking of registers and nothing else. Every port, register, latency, reset
+and collision is that of revision B, and the testbench is revision B's.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+In revision B's merge pass the unit gates stop the estimator, median, capture
+and BIST. The sequencer, the FIFO, the register copies and the slices' banks
+that load once a segment or in one pass alone are still clocked at every edge,
+and most of them hold in that pass. The level puts each such bank of at least
+8 flops behind a gate of its own. The gates are ``mre_clock_gate`` instances
+named ``u_lp_gate_*``, and each enable is a wire ``lp_enable_<bank>`` in the
+module that holds the bank.
+
+==========================  ==============================================  =====  =============  =====================================
+gate                        bank                                            flops  clock          enable
+==========================  ==============================================  =====  =============  =====================================
+u_lp_gate_fifo_entry        ``storage[k]``, one gate per entry k            48     group 3        ``in_valid & (tail == k)``
+u_lp_gate_seq_command       ``run_bist``, ``run_n``, ``ta_threshold``,      15     group 2        ``rst | grant``
+                            ``drop_fraction``
+u_lp_gate_seq_count_copies  ``result_counts``, ``result_started``,          77     group 2        ``(state == STATE_DRAIN) &``
+                            ``result_overflow``, ``result_bad_index``,                            ``~capture_busy & ~run_bist``
+                            ``result_unstarted``
+u_lp_gate_seq_cycles_high   ``cycles_high``                                 16     group 2        ``grant | cycles_carry``
+u_lp_gate_seq_masked        ``masked``, ``result_segmap``                   301    group 2        ``(grant & start_ok) | (|mark)``
+u_lp_gate_seq_segment       ``segment``                                     8      group 2        ``rst | (state == STATE_DRAIN) |``
+                                                                                                  ``(state == STATE_SETTLE) |``
+                                                                                                  ``(((state == STATE_FIRST) | issue)``
+                                                                                                  ``& (position == 23))``
+u_lp_gate_param_data        ``param_port_data``, one gate per read          32     read's group   ``bist_active | entry_write``
+u_lp_gate_entry_buffers     ``buffer0`` and ``buffer1``, one gate per read  54     read's group   ``entry_load``
+u_lp_gate_result_copies     the register port's result copies and           446    register port  ``rst | finish``
+                            ``bist_fail_copy``
+==========================  ==============================================  =====  =============  =====================================
+
+The 38 gates on the group clocks serve 1,951 flops, and the one on the
+register port's clock serves 446.
+
+- Each enable is exactly the OR of the bank's load conditions as revision B's
+  RTL writes them, so every register takes the value that it takes in
+  revision B at every edge. Each register keeps its own load condition under
+  the gate.
+- A bank with a synchronous reset has its domain's reset in the enable, as the
+  unit gates have, so the reset reaches it.
+- Each enable comes from registers through a few gates, because the gate's
+  clock arrives ahead of its flops' clocks.
+- Every new gate takes an ungated group clock or the register port's clock,
+  never the output of another gate. The entry buffers sit behind the pass-2
+  gate in revision B. Their gate takes the slice's group clock instead, and
+  since the pass-2 enable holds every entry load, they load at the same edges.
+- The test enable is ``scan_en``, so in shift every gate is open and every
+  flop shifts, as in revision B.
+
+Some banks stay on ungated clocks:
+
+- The macro clocks. The macro model charges every clock edge whatever the chip
+  enable, and a gate in front of a macro would lengthen the latest branches of
+  the tree.
+- Banks that load at every edge in revision B's RTL, such as the macro input
+  registers, the read path and pipeline registers and the sequencer's
+  ``mark_index``. They have no load condition that a gate could take without
+  changing what they hold.
+- Banks that load in nearly every cycle of the merge pass: the FIFO's output
+  register, pointers and fill level, the credits and the erasure counter.
+- The register port's read data, threshold and command words, whose loads
+  depend on the ``cfg_`` inputs rather than on registers.
