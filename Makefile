@@ -178,4 +178,5 @@ test-check-floorplan:
 include project.mk
 include scripts/checks.mk
 include revision_b.mk
+include scripts/power_table.mk
 endif
