@@ -12,6 +12,7 @@ SIMULATION_ONE_THREAD = $(SIMULATION) --threads 1 --build-threads 1
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_RUN = tools/equiv.sh
 EQUIVALENCE_FAULTS = tools/equiv_faults.sh
+EQUIVALENCE_RTL = tools/equiv_rtl.sh
 
 # TOOLS THAT THE FLOW NEEDS
 FLOW_TOOLS = gatesyn laypnr poppy eqcheck
