@@ -8,10 +8,13 @@ THREADS := 4
 GRADE ?= standard
 export GRADE
 
-# THREE-READ DERIVATIVE
+# THREE-READ DERIVATIVE AND LOW-POWER LAYOUT
 # READS=3 selects mre3, whose rules stand in mre3.mk and run the rules below in a tree of its own.
+# LEVEL=mre_low_power selects the low-power layout of revision B in the same way, from low_power.mk.
 ifeq ($(READS)$(MRE3_TREE_RUN),3)
 include mre3.mk
+else ifeq ($(LEVEL)$(LOW_POWER_TREE_RUN),mre_low_power)
+include low_power.mk
 else
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 $(if $(wildcard $(GRADE_SETTINGS)),,$(error no settings file $(GRADE_SETTINGS) for grade $(GRADE)))
