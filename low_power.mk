@@ -7,7 +7,7 @@
 #   - the testbench is revision B's, tb/mre_tb.sv with eco/tb.patch, and the own checks take tb/ as it is;
 #   - the make files, flow/, tools/, scripts/ and constraints/ are copies with low_power/flow.patch
 #     (the clock muxes in the middle of the logic strip, the tree's slew target, the register clock
-#     gates at the centre of their flops, and the level's output folders);
+#     gates at the centre of their flops, a sizing stage after routing, and the level's output folders);
 #   - build/, views/, tests/, signoff/, designs/, model/, doc/, tb/ and low_power/ lead back to the
 #     repository's.
 # The block's own make rules then run in the tree with DESIGN=mre and the target name mre_low_power.
@@ -94,7 +94,7 @@ description: $(LOW_POWER_DESIGN)
 
 # THE BLOCK'S RULES IN THE TREE
 LOW_POWER_OWN_CHECKS := clocks cells scan shift-sim xprop shift-ir latency bist-netlist outline false-paths
-LOW_POWER_TREE_GOALS := synth floorplan place cts route eco gds report timing image final-image check-floorplan \
+LOW_POWER_TREE_GOALS := synth floorplan place cts route size eco gds report timing image final-image check-floorplan \
   test-check-floorplan check-route test-check-route equiv \
   $(addprefix check-,$(LOW_POWER_OWN_CHECKS)) $(addprefix test-check-,$(LOW_POWER_OWN_CHECKS) clock-slew) test-ir-report \
   handoff check-handoff test-check-handoff handoff-reports closure-report scan-description doc-image ir-report \
@@ -120,10 +120,15 @@ early: low-power-tree
 	$(LOW_POWER_SIGNOFF) --early $(LOW_POWER)/place.def --out build/signoff_early_mre_low_power
 
 # LAYOUT
-# The flow to GDS, with the timing ECO where the routed design still misses, as for revision A.
+# The flow to GDS, with the timing ECO where the sized design still misses, as for revision A.
+# The own clock check then reads the final layout at SS in both modes, where the tree is built to
+# its slew target and reads highest, and fails the layout where it fails. The other corners run
+# with the own checks. Placement parasitics read far above the routed tree, so no earlier stage
+# can serve as this gate.
 layout: low-power-tree
 	+$(LOW_POWER_MAKE) gds report
 	tclsh scripts/check_route.tcl $(LOW_POWER)/final_report.txt > /dev/null || $(LOW_POWER_MAKE) eco gds report
+	+$(LOW_POWER_MAKE) check-clocks CLOCK_RUNS="func_SS shift_SS"
 
 # The release passes SIGNOFF_RECORD=--record, so that the run writes its figures to runs/signoff.csv.
 signoff-command: low-power-tree
@@ -142,20 +147,42 @@ signoff: layout
 	$(MAKE) LEVEL=mre_low_power own-checks
 
 # RELEASE
-release: signoff
-	+$(LOW_POWER_MAKE) check-floorplan test-check-floorplan test-check-route handoff check-handoff
-	$(MAKE) LEVEL=mre_low_power early test-own-checks
+# Every earlier released layout is built again in the background from the start, its 12 digests
+# are compared with release 1.7's, and revision B's hand-off views are built from its layout, whose
+# abstract is the reference for the level's. Beside it run the level's sign-off and release steps,
+# and last its release bars.
+.PHONY: release-steps abstract-against-revision-b
+release:
+	@mkdir -p build/released_layouts
+	{ $(MAKE) LEVEL= READS=3 released-layouts-digests test-released-layouts-digests && \
+	  $(MAKE) LEVEL= READS=5 GRADE=standard revb-handoff; } > build/released_layouts/release.log 2>&1 & layouts=$$!; \
+	$(MAKE) LEVEL=mre_low_power SIGNOFF_RECORD=--record release-steps; status=$$?; \
+	wait $$layouts || { echo "released layouts: FAIL, see build/released_layouts"; status=1; }; \
+	tail -n 30 build/released_layouts/release.log; exit $$status
+	$(MAKE) LEVEL=mre_low_power abstract-against-revision-b
 	$(LOW_POWER_SIGNOFF) --release --out build/signoff_release_mre_low_power
 
+release-steps: signoff
+	+$(LOW_POWER_MAKE) check-floorplan test-check-floorplan test-check-route equiv
+	+$(LOW_POWER_MAKE) handoff check-handoff test-check-handoff handoff-reports closure-report doc-image
+	$(MAKE) LEVEL=mre_low_power early test-own-checks
+	$(MAKE) LEVEL=mre_low_power lp-equiv-rtl test-lp-equiv-rtl lp-gating-assertions test-lp-gating-assertions
+
+abstract-against-revision-b:
+	+$(LOW_POWER_MAKE) check-lef-compare test-check-lef-compare LEF_REFERENCE=build/mre_revb/handoff/mre.lef \
+	  LEF_OTHER=$(LOW_POWER)/handoff/mre.lef
+
 # CONTINUOUS INTEGRATION
-# The bench on the level's RTL, its flow through detailed routing with the floorplan check and the
-# early sign-off on its placement, the routed-flow gate, and the equivalence proof of its netlist.
+# The bench on the level's RTL and the gating checks with their bad cases, then its flow through
+# detailed routing with the floorplan check and the early sign-off on its placement, the routed-flow
+# gate, and the equivalence proof of its netlist.
 ci: low-power-tree
 	$(LOW_POWER_SIGNOFF) --only lock,design,bench --out build/signoff_ci_mre_low_power
+	$(MAKE) LEVEL=mre_low_power lp-equiv-rtl test-lp-equiv-rtl lp-gating-assertions test-lp-gating-assertions
 	+$(LOW_POWER_MAKE) synth floorplan place timing check-floorplan test-check-floorplan
 	$(LOW_POWER_SIGNOFF) --early $(LOW_POWER)/place.def --out build/signoff_early_mre_low_power
 	$(MAKE) LEVEL=mre_low_power layout
 	+$(LOW_POWER_MAKE) check-route test-check-route equiv
 
 # GATING CHECKS
--include low_power/checks.mk
+include low_power/checks.mk
