@@ -99,8 +99,9 @@ test-check-route:
 # the early sign-off, the floorplan check and the equivalence proof. Coverage and mutants do not
 # depend on the period, so they run once. The bench also runs at every pair of the pair file.
 # Revision B runs its bench at every pair too, and its bench and ECO on each grade's routed layout.
-# The three-read derivative runs its bench, and its flow through detailed routing and equivalence.
-ci: tools-check model-test test-seed-fault
+# The three-read derivative runs its bench, and its flow through detailed routing and equivalence,
+# and beside it the low-power level its bench, its gating checks and its flow in the same way.
+ci: tools-check model-test test-seed-fault test-power-table
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci$(GRADE_SUFFIX)
 	$(MAKE) GRADE=fast bench
 	$(MAKE) bench-phases test-bench-phases
@@ -110,7 +111,11 @@ ci: tools-check model-test test-seed-fault
 	$(MAKE) GRADE=fast ci-flow
 	$(MAKE) ci-revision-b
 	$(MAKE) GRADE=fast ci-revision-b
-	$(MAKE) READS=3 ci
+	@mkdir -p build
+	$(MAKE) LEVEL=mre_low_power ci > build/ci_mre_low_power.log 2>&1 & level=$$!; \
+	$(MAKE) READS=3 ci; status=$$?; \
+	wait $$level || { echo "FAIL  the low-power level, see build/ci_mre_low_power.log"; status=1; }; \
+	tail -n 40 build/ci_mre_low_power.log; exit $$status
 
 ci-flow: synth floorplan place timing check-floorplan test-check-floorplan early route report check-route test-check-route equiv
 
