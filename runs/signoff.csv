@@ -79,6 +79,23 @@ mre_fast_revb,setup_slack_ns,0.015836
 mre_fast_revb,synth_cells,59694
 mre_fast_revb,timed_endpoints,46445
 mre_fast_revb,wire_length_um,516172
+mre_low_power,bench_merge_end_ns,30854
+mre_low_power,bench_merge_start_ns,26469
+mre_low_power,bench_sector_cycles,12346
+mre_low_power,cell_area_um2,9761.85
+mre_low_power,cell_power_mw,31.409
+mre_low_power,core_area_um2,34183.5
+mre_low_power,die_area_um2,100714
+mre_low_power,excepted_endpoints,1645
+mre_low_power,exceptions,14
+mre_low_power,hold_slack_ns,0.007567
+mre_low_power,max_delays_ns,13.714
+mre_low_power,period_ns,0.714
+mre_low_power,power_mw,159.029
+mre_low_power,setup_slack_ns,0.02248
+mre_low_power,synth_cells,58574
+mre_low_power,timed_endpoints,46523
+mre_low_power,wire_length_um,509959
 mre_revb,bench_merge_end_ns,30854
 mre_revb,bench_merge_start_ns,26469
 mre_revb,bench_sector_cycles,12346
