@@ -7,7 +7,8 @@ budgets. A second review of the plan added S1 to S4, and the review of
 revision B, the ERASED register by functional ECO, added R21 to R24, and the
 review of the three-read derivative ``mre3`` added R25 to R29, and its
 first release run added R30. The review of revision C of ``mre3``, CLEAR by
-a metal-only change on a base with spare cells, added R31 to R33. Each
+a metal-only change on a base with spare cells, added R31 to R33, and the
+review of the low-power layout of revision B added R34 to R36. Each
 finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The result column gives the
 outcome in release 1.2, commit f33871a (runs/16), which ran every covering test
@@ -16,8 +17,9 @@ Where a result gives two figures, they are those of the 1.40 GHz and the
 1.50 GHz grade. R21 to R24 concern revision B, and their outcome is that of
 release 1.3, commit 885e827 (runs/18). R25 to R30 concern ``mre3``, and their
 outcome is that of release 1.5, commit daab491 (runs/26), in which ``mre3``
-is signed off. R31 to R33 concern revision C, and their outcome will be that
-of release 1.6.
+is signed off. R31 to R33 concern revision C, and their outcome is that of
+release 1.6, commit 8e0dd25 (runs/29). R34 to R36 concern the low-power
+layout, and their outcome is that of release 1.8 (runs/33).
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +458,51 @@ of release 1.6.
        flops or read data flops, whichever is farther, and a bad case with the
        nearby clusters moved away fails that item alone. The ECO's longest
        new net is 40.3 um.
+   * - R34
+     - The upper half of the cycle count (16 flops in the sequencer) loads on
+       a START's grant and on the carry of the lower half, which rises only
+       after 65,536 busy cycles. Every bench run ends well before that, so a
+       gate enabled by the grant alone never shows a change while its enable
+       is low, and an equivalence from reset meets the difference too deep to
+       decide. A run stalled that long would read CYCLES 65,536 short.
+     - medium
+     - The equivalence job compares the level's RTL with revision B's
+       register by register, with the kit's clock gate read as an enable, so
+       each next state is compared in one step. The bound assertions stay as
+       the second check, and both are seen to fail on a copy whose enable
+       leaves out the carry.
+     - The RTL equivalence job of the level and its bad case
+       (``lp-equiv-rtl``, ``test-lp-equiv-rtl``), and the bound assertions
+       over every bench run with a directed run to the carry
+       (``lp-gating-assertions``, ``test-lp-gating-assertions``).
+     - release 1.8: EQUIVALENT, 10,826 registers paired and 39 gates read
+       as enables. The copy without the carry fails at
+       ``cycles_high[0]`` after one frame, with a trace. 12 of 12 bench runs
+       pass with 39 assertions, each seen with its enable low, and the
+       checker without the carry fails the directed run on that bank alone.
+   * - R35
+     - The clock tree stage finds the strip's top only among macros whose
+       south edge lies above the core's centre (129.7 um). The sample row's
+       south edge is at 91.76 um, so none qualifies, the muxes are set inside
+       the macro row, and the legalizer drops them under the halo, to
+       89.4 um. Built with the shared script the level keeps them there, and
+       with the script edited in place every tree of revisions A and B moves.
+     - low
+     - The level takes the derivative's corrected query in a flow patch of
+       its own, applied to a copy, and the run record gives the cause.
+     - The rebuild of revisions A and B byte for byte, and the level's own
+       clock check with the muxes' place.
+     - release 1.8: the level's muxes stand at y = 46.2 um, in the middle
+       of the strip, and every earlier released layout's DEF and GDS equal
+       release 1.7's (12 of 12).
+   * - R36
+     - The tree builder's target is 50 ps at SS, and the own check reads a
+       few ps above the builder. A tree trimmed until the builder just meets
+       50 ps would read about 52 to 53 ps, and make signoff would fail.
+     - low
+     - The tree is built to 45 ps at SS, and each step that changes the
+       tree's buffers is accepted only on the own clock check.
+     - The own clock check on the level's final layout at every corner and
+       mode, and at SS in both modes as the last step of the level's layout.
+     - release 1.8: slowest tree slew 40.3 ps at SS (limit 50), with
+       buffers sized by load and the BUFx8 macro trunk buffer.

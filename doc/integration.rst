@@ -464,6 +464,78 @@ cells and stay as released. A metal-only change is therefore not possible in
 them. A change to ``mre`` needs new cells, and with them new base masks, as
 revision B did.
 
+Low-power layout of revision B
+------------------------------
+
+From release 1.8, revision B of the 1.40 GHz grade has a second layout,
+``mre_low_power``, which a chip can take in place of revision B's. It has
+revision B's function, ID (0x4D524515), top module ``mre``, ports, limits,
+outline, pin places, macro places and orientations, power grid and bumps.
+Its abstract equals revision B's byte for byte, and every timing target of
+the grade holds. The 1.50 GHz grade has no low-power layout, and its
+revision B stays as released.
+
+The layout differs in three ways:
+
+- 39 register clock gates more (38 on the group clocks, one on the register
+  port's clock), over 2,397 flops, each enabled by exactly the load
+  conditions of its bank (the specification, section Low-power layout of
+  revision B). In shift ``scan_en`` opens every gate, so the scan chains,
+  their lengths and the shift cycles are revision B's.
+- The group clock muxes stand in the middle of the logic strip
+  (y = 46.2 um) rather than at its top (y = 89.4 um), and the tree is built
+  to 45 ps of slew at SS from buffers sized by load.
+- A sizing stage after routing gives cells with ample setup slack a smaller
+  drive and removes hold buffers that hold does not need. The libraries
+  stay LVT and SLVT.
+
+Power at the workload by component, from sign-off's power check of
+revision B's released layout in the release 1.7 run (runs/30) and of the
+level's in the release 1.8 run (runs/33). Figures in mW unless marked:
+
+==========================  ===============  =================  ========
+component                   revision B,      ``mre_low_power``  change
+                            1.40 GHz
+==========================  ===============  =================  ========
+total                       164.31           159.03             -5.28
+cells (total less macros)   36.70            31.41              -5.29
+clock tree                  8.54             6.82               -1.72
+sequential                  15.87            12.44              -3.43
+combinational               12.30            12.15              -0.15
+macros (est.)               127.61           127.62             +0.01
+internal                    99.29            94.57              -4.72
+switching                   13.30            12.77              -0.53
+leakage                     2.72             2.70               -0.02
+energy over the workload    720.5 nJ         697.3 nJ           -23.2 nJ
+==========================  ===============  =================  ========
+
+The workload is the merge pass of the bench's workload run, 4,385 ns at
+0.714 ns. The cells' power meets the level's limit of 33.0 mW by 1.6 mW.
+
+The clock tree, from the own clock check on each final layout with the
+extraction's via resistance (release 1.7's run for revision B, release
+1.8's for the level). Each figure is the largest over the mode's clocks:
+
+======  =====  ========================  =============  ===================
+corner  mode   insertion delay (ps)      skew (ps)      tree slew (ps)
+                revision B / level       revision B /   revision B / level
+                                         level
+======  =====  ========================  =============  ===================
+SS      func   329.8 / 326.3 (est.)      32.3 / 30.4    43.0 / 40.3
+SS      shift  345.6 / 339.1 (est.)      31.5 / 26.3    45.2 / 40.3
+TT      func   250.2 / 243.4 (est.)      24.7 / 26.3    39.1 / 35.5
+TT      shift  264.1 / 254.0 (est.)      22.9 / 21.6    41.3 / 35.5
+FF      func   205.1 / 196.0 (est.)      20.7 / 24.4    38.7 / 33.7
+FF      shift  218.2 / 205.7 (est.)      20.2 / 19.7    40.1 / 33.7
+======  =====  ========================  =============  ===================
+
+Setup at SS is +22.5 ps in function (revision B +27.4 ps) and hold at FF
++8.4 ps in function and +7.6 ps in shift (revision B +6.1 ps). The level
+builds from synthesis, so its hand-off views, netlists and scan chain
+description are its own (``views/mre_low_power.scan_chains.txt``), and the
+chip takes all of them from the level's release, never mixing them with
+revision B's.
+
 Outline and layers
 ------------------
 

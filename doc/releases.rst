@@ -2,8 +2,9 @@ Multi-read defect repair engine: releases
 =========================================
 
 The block ``mre`` has been released in two revisions, A and B, each at two
-speed grades (1.40 GHz and 1.50 GHz), and the three-read derivative ``mre3``
-in its own outline at the 1.40 GHz grade. Every release ran ``make release``
+speed grades (1.40 GHz and 1.50 GHz), revision B at 1.40 GHz also as a
+low-power layout, and the three-read derivative ``mre3`` in its own outline
+at the 1.40 GHz grade. Every release ran ``make release``
 in one clean clone of its commit with nothing built, and its run record is in
 runs/. The README gives the current figures, and the known weaknesses
 (`weaknesses.rst <weaknesses.rst>`__) list those that still stand, each with
@@ -18,6 +19,13 @@ the run that shows it.
      - content
      - signed off
      - record
+   * - 1.8
+     - eb6fc5e
+     - ``mre_low_power``: revision B at 1.40 GHz with register clock gates,
+       the group muxes in the middle of the strip, a tree and a sizing stage
+       of its own
+     - ``mre_low_power``
+     - runs/33
    * - 1.7
      - 10df7c6
      - the hand-off of every released design: revision C's views, the models
@@ -60,6 +68,43 @@ the run that shows it.
      - the 1.40 GHz grade
      - yes
      - runs/08
+
+Release 1.8
+-----------
+
+Release 1.8 is commit eb6fc5e, with the run record runs/33. It adds the
+low-power layout of revision B at 1.40 GHz, ``mre_low_power``, and changes
+no RTL, flow script, constraint or limit that an earlier layout is built
+from:
+
+- The level's RTL is revision B's with ``low_power/rtl.patch``, 39 register
+  clock gates whose enables are the banks' load conditions. An equivalence
+  job proves it equal to revision B's RTL register by register, and bound
+  assertions check every gated bank over every bench run. Both fail on a
+  copy whose cycle count enable leaves out its carry.
+- Its flow is the block's with ``low_power/flow.patch``: the group muxes in
+  the middle of the strip, a tree built to 45 ps of buffers sized by load,
+  each new gate at the centre of its flops, a sizing stage after routing,
+  and the own clock check as the last step of the layout.
+- Its cells draw 31.41 mW at the workload, against revision B's 36.70 mW and
+  the limit of 33.0 mW, and its abstract equals revision B's.
+- ``make LEVEL= READS=3 released-layouts-digests`` rebuilds every earlier
+  released layout and compares its DEF and GDS with release 1.7's.
+- The seeded-fault script's stops have bad cases in CI, and the integration
+  notes give the hold margin for a chip that times the block by its models.
+
+==============================  ==========================  =========================  ==========
+design                          ``make signoff``            ``signoff run --release``  signed off
+==============================  ==========================  =========================  ==========
+``mre_low_power``               PASS, 30 passed, record     PASS, 31 passed             yes
+earlier released layouts        not run                     not run                    stand
+==============================  ==========================  =========================  ==========
+
+Every earlier released layout equals release 1.7's (12 of 12 digests). Not
+run for the release: the bench at ten pairs of period and offset on the
+level's RTL, the sign-off of the earlier designs, the equivalence job's
+seeded faults, and a chip-level LVS with the macros filled in. The 1.50 GHz
+grade has no low-power layout.
 
 Release 1.7
 -----------

@@ -4,8 +4,10 @@ Multi-read defect repair engine: known weaknesses
 The block ``mre`` is released as revision B in two speed grades, 1.40 GHz and
 1.50 GHz (release 1.3). The three-read derivative ``mre3`` is released as a
 base with spare cells, and its revision C (``mre3_revc``) as a metal-only
-change on that base (release 1.6, signed off again in release 1.7). Each of
-them signed off with SIGNOFF PASS, and no check fails on any of them. The weaknesses below stand all the same.
+change on that base (release 1.6, signed off again in release 1.7). The
+low-power layout of revision B at 1.40 GHz (``mre_low_power``) is released
+in release 1.8. Each of them signed off with SIGNOFF PASS, and no check
+fails on any of them. The weaknesses below stand all the same.
 Each entry says what the weakness is, why it stands, and which run shows it.
 Figures marked (est.) rest on the SRAM macros' typical-only view.
 
@@ -26,9 +28,13 @@ mre, revision B of both grades
   `runs/18 <../runs/18_release_1_3.rst>`__.
 - Group clock muxes. They stand at y = 89.5 um, at the top of the logic
   strip, where the clock tree stage means to place them near its middle
-  (about 46 um). The cause has not been looked into. Placing them lower
-  would shorten every clock's entry, but it moves every tree, so it is left
-  for a run of its own. Shown by `runs/14 <../runs/14_scan_clock_entry.rst>`__.
+  (about 46 um). The stage looks for the strip's top among macros whose
+  south edge lies above the core's centre, finds none, and sets the muxes
+  inside the macro row, from where the legalizer drops them under the
+  halo. Revisions A and B keep their trees as released, and only the
+  low-power layout takes the corrected query. Shown by
+  `runs/14 <../runs/14_scan_clock_entry.rst>`__ and
+  `runs/32 <../runs/32_low_power_levers.rst>`__.
 - Recorded figures from an earlier layout. Revision B's rows of
   runs/signoff.csv were recorded on the layouts of commit 2129e08 (run 2 of
   the ECO). The released layouts differ from those in the scan wiring of a
@@ -98,6 +104,42 @@ mre3_revc, revision C
   rerouted nets beside the tree. Shown by
   `runs/28 <../runs/28_mre3_revc_eco.rst>`__ and the design review, finding
   R32.
+
+mre_low_power, the low-power layout of revision B
+-------------------------------------------------
+
+- An enable broader than its load conditions passes every check. Each
+  gated register keeps its own load condition under the gate, so an enable
+  stuck at 1 changes no register. The equivalence with revision B's RTL
+  reads the gate as an enable and passes, the bound assertions check only
+  that a bank holds while its enable is low, and the bench passes. Only the
+  power figure would show it. In the first mutant run three such mutants
+  survived, and sign-off's prover set them aside as changing no output once
+  it could read the design. Shown by
+  `runs/33 <../runs/33_release_1_8.rst>`__.
+- A bypass-only fault of the FIFO's enables is invisible at the ports. An
+  entry enable that drops only the write of a bypassed word changes a
+  storage entry that is never read, so the bench cannot catch it and the
+  equivalence job alone does. Shown by
+  `runs/33 <../runs/33_release_1_8.rst>`__.
+- The sizing stage recovers little. It saves 0.29 mW, 0.18 mW of it for
+  6.8 ps of setup at SS, since most cells were already at their smallest
+  drive. Shown by `runs/32 <../runs/32_low_power_levers.rst>`__.
+- The clock slew check's bad case is marginal. Its weakened leaf buffer
+  reads 51.8 ps against the limit of 50 ps on the level's layout, and the
+  block's bad case no longer fails there, since its leaf drives a single
+  register in this tree. Any new tree needs the case checked again. Shown
+  by `runs/33 <../runs/33_release_1_8.rst>`__.
+- Copies that follow the level's RTL. The latency check's bad case, the
+  carry bad case of the gating checks and the planted FIFO fault are
+  patches on the level's RTL, and each must be made again if the level's
+  patch changes the lines they touch.
+- The power figure covers the merge pass alone, from a simulation without
+  cell delays, so it leaves out pass 1 and glitch power, and the macros'
+  share rests on an estimate (est.). Shown by
+  `runs/31 <../runs/31_low_power_measurement.rst>`__.
+- The 1.50 GHz grade has no low-power layout. Revision B's layout of that
+  grade stays as released.
 
 Testbench
 ---------
@@ -235,7 +277,8 @@ These apply to every released design.
   place-and-route tool's timer, which calculates some nets' delays
   differently from OpenROAD's timer that times the flat netlist, and a model
   written by OpenROAD from the DEF, tried once, was far more optimistic.
-  Shown by the release 1.7 run (`runs/30 <../runs/30_release_1_7.rst>`__)
+  The integration notes ask a chip that times the block by its models to
+  keep 3.3 ps more hold margin at its ports. Shown by the release 1.7 run (`runs/30 <../runs/30_release_1_7.rst>`__)
   and the integration notes, section Models against the flat netlist.
 - Clock gates in the hand-off check. The plain timer passes no rising edge
   through a clock gate whose test enable is held at 1. The hand-off check
@@ -251,8 +294,8 @@ Not run for the releases, as each run record lists:
 - The equivalence job's seeded faults on revision B
   (`runs/18 <../runs/18_release_1_3.rst>`__). They ran once on ``mre3`` and
   revision C, outside the release (the tools notes, section Equivalence).
-  The script that seeds them stops on a missing instance, pin or cell, which
-  was tried by hand and has no committed bad case.
+  The script that seeds them stops on a missing instance, pin or cell, and
+  ``make test-seed-fault`` holds it to that in CI.
 - The closure report of revision B (`runs/18 <../runs/18_release_1_3.rst>`__).
 - The sign-off of revisions A and B after release 1.3. Their layouts were
   rebuilt and found equal to release 1.3's, byte for byte

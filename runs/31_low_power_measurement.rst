@@ -183,6 +183,20 @@ The goal of 33.0 mW asks for 3.70 mW. Gating these banks offers at most
 4.89 mW, so the clock tree and sizing steps will be needed as well if the
 estimate proves optimistic.
 
+What the level gates
+--------------------
+
+The level's RTL patch (runs/32, the specification, section Low-power layout
+of revision B) follows the table with 39 gates over 2,397 flops. It gates
+every FIFO entry by its write, entry 0 too, since each entry has its own
+gate. The sequencer's segment map and masked counts share one gate, since
+their loads are the same, and so do the two entry buffers of each read and
+the register port's result copies (``segmap_copy``, ``cycles_copy`` and the
+others, 446 flops on the register port's clock). ``seq_pf_seg`` loads in
+every cycle as the RTL writes it, ``u_erasure_count.count`` in nearly every
+cycle of a run, and ``u_regs.rdata`` on the ``cfg_`` inputs rather than on
+registers, so those three stay ungated.
+
 What was not measured
 ---------------------
 

@@ -77,6 +77,15 @@ run    grade  commit    stage reached        WNS (ps)    TNS (ps)  hold      ove
 37     1.40   10df7c6   mre3 and mre3_revc:  +26.5       0         +7.8      0         0      6,824      30_release_1_7
                         make release,
                         sign-off --record
+38     1.40   before    mre_low_power:       +29.2       0         +5.5      0         0      -          32_low_power_levers (baseline, gated,
+              6804230   levers to GDS,                                                                   buffers, trunk)
+                        sign-off groups
+39     1.40   before    mre_low_power:       +22.5       0         +7.6      0         0      -          32_low_power_levers (packed, sized)
+              d5957e3   sizing stage,
+                        sign-off groups
+40     1.40   eb6fc5e   mre_low_power:       +22.5       0         +7.6      0         0      9,762      31_low_power_measurement,
+                        make release,                                                                    33_release_1_8
+                        sign-off --record
 =====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
 
 Runs 17 to 22 are revision B, built by the ECO on the grade's routed layout
@@ -135,3 +144,10 @@ built from the layouts of runs 11 and 12.
 
 The placed layout of run 5 is ``placed.png`` (flow/image.tcl on the placed
 DEF at 0.25 um a pixel, halved), and the routed one is the README's picture.
+
+Runs 38 and 39 are the levers of the low-power layout, each judged on
+sign-off's power, slack, electrical and clocks groups in the working
+checkout; the row gives the last of each. The measurement that chose the
+gated banks (runs/31) read release 1.7's power check of revision B (run
+37) and built no layout. Run 40 is release 1.8, which built the layout of
+run 39's sized run again.
