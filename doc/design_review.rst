@@ -475,8 +475,8 @@ layout, and their outcome is that of release 1.8 (runs/33).
        (``lp-equiv-rtl``, ``test-lp-equiv-rtl``), and the bound assertions
        over every bench run with a directed run to the carry
        (``lp-gating-assertions``, ``test-lp-gating-assertions``).
-     - release 1.8: EQUIVALENT, 10,826 registers paired and 39 gates read
-       as enables. The copy without the carry fails at
+     - release 1.8: EQUIVALENT, 10,826 registers paired, with the clock
+       gates read as enables. The copy without the carry fails at
        ``cycles_high[0]`` after one frame, with a trace. 12 of 12 bench runs
        pass with 39 assertions, each seen with its enable low, and the
        checker without the carry fails the directed run on that bank alone.

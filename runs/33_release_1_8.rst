@@ -81,8 +81,8 @@ Gating checks
 =======================================  ===============================================
 check                                    result
 =======================================  ===============================================
-RTL against revision B's, registers      EQUIVALENT, 25,994 points, 39 gates read as
-paired, gates read as enables            enables (``lp-equiv-rtl``)
+RTL against revision B's, registers      EQUIVALENT, 25,994 points, 10,826 registers
+paired, gates read as enables            paired (``lp-equiv-rtl``)
 the same with the cycle count's upper    NOT-EQUIVALENT at ``cycles_high[0]`` after one
 half enabled without its carry           frame, with a trace (``test-lp-equiv-rtl``)
 assertions bound into revision B's RTL   12 of 12 bench runs pass, 39 of 39 banks each
