@@ -115,7 +115,8 @@ through `signoff run ... --only lock,design,bench` (with coverage and mutants fo
 check, `signoff run --early`, the routed-flow gate, revision B's ECO and each netlist's
 equivalence. `make READS=3 ci` and `make LEVEL=mre_low_power ci` (with the gating checks) do
 the same for `mre3`, revision C and the low-power layout, side by side. CI passed in 33 min
-33 s at eb6fc5e, the release commit, beside the release run; later commits change documents.
+33 s at eb6fc5e, the release commit, beside the release run, and in 31 min 9 s at bd23a92;
+later commits change documents.
 
 ## Tools
 
