@@ -115,7 +115,7 @@ register port outputs     2,500         313.3      308.9       2,186.7    2,191.
 
 Cycle counts, latencies and reset lengths are the same in both grades. Times
 given elsewhere in these notes are those of the 1.40 GHz grade. At 666 ps a
-sector takes 8.22 us and the BIST about 13.7 us.
+sector takes 8.22 us.
 
 The hand-off views of the 1.50 GHz grade are in ``build/mre_fast/handoff/``
 under the same names, with the Liberty models and the stand-alone SDCs timed
@@ -1031,8 +1031,10 @@ the interface description, section Registers, gives in full:
 
 1. Write COMMAND (0x01) with operation 2. The write is refused, and STATUS
    bit REFUSED set, while BUSY or CORE_RESET is set.
-2. Poll STATUS (0x02) until BUSY is clear. The run takes about 14.7 us
-   (13.7 us in the 1.50 GHz grade), and ``smp_ready`` is low meanwhile.
+2. Poll STATUS (0x02) until BUSY is clear. The BIST takes 20,491
+   ``clk_core`` cycles from its acceptance to the edge at which ``smp_ready``
+   rises, 14.6 us at 714 ps and 13.6 us at 666 ps, and ``smp_ready`` is low
+   meanwhile.
 3. DONE and BIST_PASS set means all macros passed. Otherwise BIST_FAIL
    (0x05) has one bit per failing macro, and ABORTED means a core reset cut
    the run short.
@@ -1040,7 +1042,7 @@ the interface description, section Registers, gives in full:
 BIST overwrites the samples and clears all word counts and started bits.
 The front end must capture the rereads again before the next START. Our
 BIST run on revision A's final netlist ended with STATUS 0x00001012 (DONE,
-BIST_PASS and LAST_BIST) and BIST_FAIL 0 after 14.7 us. A chip-level
+BIST_PASS and LAST_BIST) and BIST_FAIL 0. A chip-level
 simulation must use the project's macro models (``tb/macros/``), because the
 kit's models OR the write data into the old word, which fails March C-.
 
@@ -1330,8 +1332,6 @@ weaknesses (`weaknesses.rst <weaknesses.rst>`__).
   strip, while the clock tree stage means to place them near its middle
   (about 46 um). We have not found why. Placing them lower would shorten
   the entry of every clock, but it moves every tree (runs/14).
-- A result register copied one ``clk_cfg`` cycle late cannot be seen at the
-  port, because accesses are at least two cycles apart and no read can
-  prove that the copy has already happened. Longer lags, up to 8 cycles on
-  CAPTURE and 12 on CYCLES, also passed test=registers, since the testbench
-  does not predict the copy edge (runs/13).
+- The project's testbench does not predict the edge of the result copy, so
+  a result register copied late, up to 8 ``clk_cfg`` cycles on CAPTURE and
+  12 on CYCLES, still passed test=registers (runs/13).

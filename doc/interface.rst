@@ -46,8 +46,9 @@ A word moves at each rising edge of ``clk_core`` where ``smp_valid`` and
 read with it. ``smp_valid`` may rise at any time and needs no ``smp_ready``
 first. ``smp_ready`` is high whenever the core is out of reset and neither a
 run nor a BIST is in progress, including the first cycle in which the core is
-free after a reset. Every accepted word is either stored or dropped and
-flagged, as the specification's capture section gives.
+free after a reset. After a run, ``smp_ready`` rises at the ``clk_core`` edge
+after the one that takes the last merged word. Every accepted word is either
+stored or dropped and flagged, as the specification's capture section gives.
 
 Merged stream
 -------------
@@ -87,12 +88,15 @@ addr     name          access  reset        content
                                  + 16 rev    for B, 2 for C), bits 2:0 READS
                                  + READS
 0x01     COMMAND       WO      -            bits 1:0 operation (1 START, 2 BIST, 3 CLEAR in
-                                            revision C, otherwise none), bits 6:4 N
+                                            revision C, otherwise none), bits 6:4 N; reads 0
 0x02     STATUS        RO      0x00000000   see below
 0x03     THRESHOLD     RW      0x0000040C   bits 7:0 asperity threshold T, bits 10:8 dropout
                                             fraction F
-0x04     CYCLES        RO      0            clk_core cycles of the last run, from acceptance
-                                            to the last merged word taken
+0x04     CYCLES        RO      0            bits 31:0 clk_core cycles of the last run: the
+                                            edges after the one that accepts the START (the
+                                            last edge at which ``smp_ready`` is high), up to
+                                            and including the edge that takes the last
+                                            merged word
 0x05     BIST_FAIL     RO      0            fail bit per macro: bit 3r+m sample macro m of
                                             read r, bit 15+r parameter macro of read r
 0x06     CAPTURE       RO      0            bits 4:0 started bits, bits 12:8 overflow per
@@ -101,7 +105,8 @@ addr     name          access  reset        content
                                             in the last run (0 to 36,864); revision B only
 0x08+r   COUNT_r       RO      0            bits 12:0 word count of read r (0 to 6,144)
 0x10+r   MASKED_r      RO      0            bits 8:0 segments of read r with any mask bit
-0x20+k   SEGMAP_k      RO      0            bit j: segment 32k+j masked in some read, k = 0..7
+0x20+k   SEGMAP_k      RO      0            bit j: segment 32k+j has a mask bit in some read
+                                            below N, k = 0..7
 =======  ============  ======  ===========  ==================================================
 
 The drop flags in CAPTURE cover the capture between the previous accepted
@@ -144,8 +149,12 @@ then:
 - while BUSY or CORE_RESET is set, sets REFUSED and nothing else;
 - otherwise sets BUSY and sends the command to the core. The core refuses it
   while it runs a command (possible after a register port reset alone), and a
-  START with N outside 1 to READS. A refusal clears BUSY and sets REFUSED,
-  about four ``clk_cfg`` cycles after the write.
+  START with N outside 1 to READS. With no earlier handshake still in
+  progress, the core takes or refuses the command at the third rising edge of
+  ``clk_core`` after the ``clk_cfg`` edge that follows the write's, which is 8
+  to 10 core cycles after the write at 626 to 800 ps. A refusal clears BUSY and
+  sets REFUSED at the fourth rising edge of ``clk_cfg`` after the edge that
+  sees the write.
 
 An accepted command ends with DONE, or with ABORTED if the core is reset first.
 BUSY falls at either. A COMMAND write with operation 0 changes nothing. So does
@@ -236,62 +245,64 @@ Collisions
 Rows that name CLEAR hold for revision C of ``mre3`` alone. Every other
 row holds for every revision.
 
-===================================================  ================================================
-case                                                 outcome
-===================================================  ================================================
-sample word offered during a run or BIST             not taken: ``smp_ready`` is low
-sample word in the cycle a START is accepted         taken, stored and counted in that run
-START or BIST written while BUSY                     REFUSED at once; the running command goes on
-START or BIST written while the core is in reset     REFUSED at once
-START or BIST written, in every revision             clears DONE, REFUSED, ABORTED and BIST_PASS at
-                                                     the write, then runs or is refused as STATUS
-                                                     gives
-COMMAND operation 0, or 3 before revision C          acknowledged, and changes nothing
-CLEAR on an idle block                               the four flags clear, BUSY stays low and the
-                                                     core sees no request
-CLEAR, then START                                    the START is taken like any other, so it runs
-                                                     on an idle block and is refused while BUSY or
-                                                     CORE_RESET is set
-CLEAR while BUSY                                     the four flags clear and BUSY stays set, and
-                                                     the command ends with DONE or ABORTED, or
-                                                     REFUSED by the core, as before
-CLEAR while the core is in reset                     taken and never refused, the four flags clear
-                                                     (ABORTED of that reset too) and CORE_RESET
-                                                     stays set
-CLEAR at the edge of an end, abort or refusal        that event's flag stays set, and the other
-                                                     flags clear
-CLEAR at the edge where a BIST ends                  DONE and LAST_BIST stay set, BIST_PASS stays
-                                                     set if no macro failed and reads 0 if one did,
-                                                     BIST_FAIL takes the BIST's copy, and REFUSED
-                                                     and ABORTED clear
-register port reset during a CLEAR's access          the CLEAR may or may not be taken and its
-                                                     acknowledge may not come, and every register
-                                                     then reads its reset value
-STATUS read right after a CLEAR                      the four flags clear, unless an event has set
-                                                     one since
-START with N = 0 or N > READS                        refused by the core, REFUSED
-START after a register port reset, during a run      refused by the core, REFUSED
-BIST after a register port reset, during a run       refused by the core, REFUSED, never BIST_PASS
-THRESHOLD written during a run                       written; used by the next START
-result registers read during a run or capture        the previous copy, unchanged
-result read as the copy at the end of a run lands    the previous copy or the new one, whole; every
-                                                     result register and DONE change at one edge
-START after BIST                                     runs; every word is invalid (counts are 0), so
-                                                     every merged sample is an erasure and ERASED
-                                                     reads 36,864
-merged word offered but not taken                    not counted in ERASED; counted once when taken
-core reset during a run or BIST                      ABORTED; results of the previous command kept,
-                                                     ERASED too
-BIST after a START                                   runs; COUNT, CAPTURE, MASKED, SEGMAP, CYCLES and
-                                                     ERASED keep the START's copy
-core reset during the command handshake              ABORTED; the core does not run the command
-register port reset during a run                     the run goes on; its result is not copied, and
-                                                     every register, ERASED included, reads its
-                                                     reset value
-register port reset during the handshake             the core drops the handshake; a command that it
-                                                     had accepted runs to its end, unreported
-access in the first cycle after a reset ends         taken normally
-===================================================  ================================================
+=============================================================  ================================================
+case                                                           outcome
+=============================================================  ================================================
+sample word offered during a run or BIST                       not taken: ``smp_ready`` is low
+sample word in the cycle a START is accepted                   taken, stored and counted in that run
+START or BIST written while BUSY                               REFUSED at once; the running command goes on
+START or BIST written while the core is in reset               REFUSED at once
+START or BIST written at the edge of an end, abort or refusal  REFUSED, since BUSY is still set, and that
+                                                               event's flags stay set
+START or BIST written, in every revision                       clears DONE, REFUSED, ABORTED and BIST_PASS at
+                                                               the write, then runs or is refused as STATUS
+                                                               gives
+COMMAND operation 0, or 3 before revision C                    acknowledged, and changes nothing
+CLEAR on an idle block                                         the four flags clear, BUSY stays low and the
+                                                               core sees no request
+CLEAR, then START                                              the START is taken like any other, so it runs
+                                                               on an idle block and is refused while BUSY or
+                                                               CORE_RESET is set
+CLEAR while BUSY                                               the four flags clear and BUSY stays set, and
+                                                               the command ends with DONE or ABORTED, or
+                                                               REFUSED by the core, as before
+CLEAR while the core is in reset                               taken and never refused, the four flags clear
+                                                               (ABORTED of that reset too) and CORE_RESET
+                                                               stays set
+CLEAR at the edge of an end, abort or refusal                  that event's flag stays set, and the other
+                                                               flags clear
+CLEAR at the edge where a BIST ends                            DONE and LAST_BIST stay set, BIST_PASS stays
+                                                               set if no macro failed and reads 0 if one did,
+                                                               BIST_FAIL takes the BIST's copy, and REFUSED
+                                                               and ABORTED clear
+register port reset during a CLEAR's access                    the CLEAR may or may not be taken and its
+                                                               acknowledge may not come, and every register
+                                                               then reads its reset value
+STATUS read right after a CLEAR                                the four flags clear, unless an event has set
+                                                               one since
+START with N = 0 or N > READS                                  refused by the core, REFUSED
+START after a register port reset, during a run                refused by the core, REFUSED
+BIST after a register port reset, during a run                 refused by the core, REFUSED, never BIST_PASS
+THRESHOLD written during a run                                 written; used by the next START
+result registers read during a run or capture                  the previous copy, unchanged
+result read as the copy at the end of a run lands              the previous copy or the new one, whole; every
+                                                               result register and DONE change at one edge
+START after BIST                                               runs; every word is invalid (counts are 0), so
+                                                               every merged sample is an erasure and ERASED
+                                                               reads 36,864
+merged word offered but not taken                              not counted in ERASED; counted once when taken
+core reset during a run or BIST                                ABORTED; results of the previous command kept,
+                                                               ERASED too
+BIST after a START                                             runs; COUNT, CAPTURE, MASKED, SEGMAP, CYCLES and
+                                                               ERASED keep the START's copy
+core reset during the command handshake                        ABORTED; the core does not run the command
+register port reset during a run                               the run goes on; its result is not copied, and
+                                                               every register, ERASED included, reads its
+                                                               reset value
+register port reset during the handshake                       the core drops the handshake; a command that it
+                                                               had accepted runs to its end, unreported
+access in the first cycle after a reset ends                   taken normally
+=============================================================  ================================================
 
 After a core reset, the core takes a new request only once it has seen the
 request low, so a request left high across a short core reset is never run
@@ -303,7 +314,8 @@ the register port. The level falls one ``clk_core`` cycle before
 ``clk_cfg`` after that, 5 to 10 ns later. A COMMAND write whose request is
 seen at or before that edge is refused, so a master that has reset the core
 waits for STATUS to show CORE_RESET low before it writes a command, rather
-than for a count of ``clk_core`` cycles.
+than for a count of ``clk_core`` cycles. After a register port reset, CORE_RESET
+shows the core's reset level from the first access.
 
 At the end of a run the core raises its done level one ``clk_core`` cycle
 after the edge that takes the last merged word. The register port copies

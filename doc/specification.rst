@@ -349,7 +349,7 @@ rst_cfg_n    clk_cfg   2 cycles     4        change at edge 2 after low    chang
 
 Edges are counted from the first edge of the domain's clock that samples the
 pin low (or high) as edge 0. A port that changes at edge 2 is sampled at its
-new level from edge 4 on.
+new level from edge 3 on.
 
 The domain's clock must run while its reset pin is low. A pulse shorter than
 the minimum is either taken in full or not at all. The stretch covers the
@@ -498,7 +498,7 @@ all-zero and all-one words. The sample macros are walked over 2,048 rows; the
 parameter macros take part while the row is below 256. Each macro's read data
 is compared in the cycle after it leaves the macro, into a sticky fail bit per
 macro. A BIST clears every count and started bit, because it overwrites the
-samples. It takes 10 x 2,048 operations plus a few cycles, about 14.7 us.
+samples. It takes 10 x 2,048 operations plus a few cycles (see Speed grades).
 
 The macro wrappers are simulated with the project's own models of the two
 macros, which overwrite on a write. The kit's models OR the write data into
@@ -651,8 +651,9 @@ with the clock, 3.22 mW for each 2048x39 macro and 0.86 mW for each 256x32 at
 
 A sector takes 12,346 cycles with ``mrg_ready`` held high, 8.81 us at 714 ps
 and 8.22 us at 666 ps. Latencies are counted in cycles and are the same in both
-grades. The BIST takes the same number of core cycles, about 20,600, which is
-14.7 us at 714 ps and about 13.7 us at 666 ps.
+grades. A BIST takes 20,491 ``clk_core`` cycles from its acceptance to the
+edge at which ``smp_ready`` rises, which is 14.6 us at 714 ps and 13.6 us at
+666 ps.
 
 The flow's settings, margins and repair steps are the same for both grades,
 since the first routed layout of the fast grade met every timing target with

@@ -150,11 +150,11 @@ The block's testbench, in both grades:
   simulation without delays. A gate-level check with delays, or the shift
   simulation, could show the clock and scan ones. Shown by
   `runs/04 <../runs/04_mutants.rst>`__.
-- Late result copies. The testbench cannot see a result register that is
-  copied one or a few ``clk_cfg`` cycles after the others, because accesses
-  are two cycles apart and the rules that it checks do not predict the copy
-  edge. Lags up to 12 cycles on CYCLES and 8 on CAPTURE passed
-  test=registers. Shown by `runs/13 <../runs/13_end_of_run.rst>`__.
+- Late result copies. The testbench does not see a result register that is
+  copied one or a few ``clk_cfg`` cycles after the others, since the rules
+  that it checks do not predict the copy edge. Lags up to 12 cycles on CYCLES
+  and 8 on CAPTURE passed test=registers. Shown by `runs/13
+  <../runs/13_end_of_run.rst>`__.
 - Branches never seen to fail. Two branches of the end-of-run check (a value
   that is neither copy, and a read after DONE that is not the new copy) have
   not been seen to fail. Shown by `runs/13 <../runs/13_end_of_run.rst>`__.
