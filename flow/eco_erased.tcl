@@ -269,9 +269,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # REGISTER PORT COPY
-# Taken with the other results on the synchronized done level: finish is outstanding, the done
-# level seen low and then high, no core reset seen, and the command not a BIST. The register
-# port's reset clears the copy.
+# Taken with the other results on the synchronized done level: finish is outstanding and the done
+# level seen low and then high, and the command is not a BIST. The register port's reset clears
+# the copy.
 proc flop_named {pattern} {
   global block
   set found {}
@@ -288,7 +288,7 @@ set waiting [new_net eco_copy_waiting]
 gate NOR3x1 eco_copy_waiting $copy_anchor Y $waiting \
   A [state_n u_regs.outstanding*] B [state_n u_regs.done_seen_low*] C [state_n u_regs.u_done_sync.second*]
 set copy_n [new_net eco_copy_n]
-gate NAND3x1 eco_copy_n $copy_anchor Y $copy_n A $waiting B [state_n u_regs.u_reset_sync.second*] C [state_n u_regs.status_last_bist*]
+gate NAND2x1 eco_copy_n $copy_anchor Y $copy_n A $waiting B [state_n u_regs.status_last_bist*]
 set copy [new_net eco_copy]
 gate INVx1 eco_copy $copy_anchor Y $copy A $copy_n
 set register_reset_n [state_n reset_regs*]

@@ -72,6 +72,7 @@ module mre_regs #(
   reg        send;
   reg        outstanding;
   reg        done_seen_low;
+  reg        reset_late;                  // reset_seen one edge later
 
   // result copies
   reg [12:0] count_copy [0:READS-1];
@@ -161,8 +162,19 @@ module mre_regs #(
   assign command_send = command_clear & ~status_busy & ~reset_seen;
   assign answer = (handshake == HANDSHAKE_REQUEST) & acknowledge_seen & ~reset_seen;
   assign refusal = answer & ~core_accepted;
-  assign finish = outstanding & done_seen_low & done_seen & ~reset_seen;
-  assign abort = status_busy & reset_seen;
+  // The core's done level may rise up to one clk_core cycle after its reset
+  // level and is then held through the reset, so an abort waits one more edge
+  // for it, and an end seen by then wins.
+  assign finish = outstanding & done_seen_low & done_seen;
+  assign abort = status_busy & reset_late & ~finish;
+
+  always @(posedge clk) begin
+    if (sync_reset) begin
+      reset_late <= 1'b1;
+    end else begin
+      reset_late <= reset_seen;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -189,8 +201,14 @@ module mre_regs #(
       handshake <= HANDSHAKE_IDLE;
       request <= 1'b0;
       send <= 1'b0;
-      outstanding <= 1'b0;
-      done_seen_low <= 1'b0;
+      if (reset_late | finish) begin
+        outstanding <= 1'b0;
+      end
+      if (reset_late) begin
+        done_seen_low <= 1'b0;
+      end else if (!done_seen) begin
+        done_seen_low <= 1'b1;
+      end
     end else begin
       if (command_send) begin
         send <= 1'b1;

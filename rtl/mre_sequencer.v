@@ -86,6 +86,7 @@ module mre_sequencer #(
 
   reg [2:0]  state;
   reg        run_bist;
+  reg        reset_before;                // rst at the previous edge
   reg        seen_low;
   reg        deciding;
   reg [3:0]  wait_count;
@@ -177,11 +178,17 @@ module mre_sequencer #(
   assign last_taken = popped & (taken == 13'd6143);
   assign finish = ((state == STATE_FLUSH) & last_taken) | ((state == STATE_BIST) & bist_done);
 
+  // A core reset keeps the done level, so that the register port still sees
+  // a run or BIST that ended before the units entered reset. The level falls
+  // at the first edge after the reset instead.
+  always @(posedge clk) begin
+    reset_before <= rst;
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
       busy <= 1'b0;
-      done <= 1'b0;
       wait_count <= 4'd0;
       capture_clear <= 1'b0;
       flags_clear <= 1'b0;
@@ -194,6 +201,9 @@ module mre_sequencer #(
       pass1_active <= 1'b0;
       pass2_active <= 1'b0;
     end else begin
+      if (reset_before) begin
+        done <= 1'b0;
+      end
       capture_clear <= 1'b0;
       flags_clear <= 1'b0;
       bist_start <= 1'b0;
