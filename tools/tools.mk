@@ -7,6 +7,7 @@ LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 # SIMULATION
 SIMULATION = poppy sim
 SIMULATION_ONE_THREAD = $(SIMULATION) --threads 1 --build-threads 1
+SIMULATION_DEFINE = +define+$(1)
 
 # EQUIVALENCE
 EQUIVALENCE = eqcheck --config
