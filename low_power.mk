@@ -98,7 +98,7 @@ LOW_POWER_TREE_GOALS := synth floorplan place cts route size eco gds report timi
   test-check-floorplan check-route test-check-route equiv \
   $(addprefix check-,$(LOW_POWER_OWN_CHECKS)) $(addprefix test-check-,$(LOW_POWER_OWN_CHECKS) clock-slew) test-ir-report \
   handoff check-handoff test-check-handoff handoff-reports closure-report scan-description doc-image ir-report \
-  bench-phases test-bench-phases
+  bench-phases test-bench-phases reset-end test-reset-end
 .PHONY: $(LOW_POWER_TREE_GOALS)
 $(LOW_POWER_TREE_GOALS): low-power-tree
 	+$(LOW_POWER_MAKE) $@

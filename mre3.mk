@@ -99,7 +99,7 @@ MRE3_TREE_GOALS := synth floorplan place cts route eco gds report timing image f
   test-check-floorplan check-route test-check-route equiv equiv-faults \
   $(addprefix check-,clocks cells scan shift-sim xprop shift-ir latency bist-netlist outline false-paths) \
   handoff check-handoff test-check-handoff handoff-reports closure-report pin-places scan-description bumps \
-  doc-image ir-report
+  doc-image ir-report reset-end test-reset-end
 .PHONY: $(MRE3_TREE_GOALS)
 $(MRE3_TREE_GOALS): mre3-tree
 	+$(MRE3_MAKE) $@

@@ -202,3 +202,6 @@ grade-design: $(BUILD)/design.json
 	@test -n "$(GRADE_SUFFIX)" || { echo "the standard grade is described by design.json itself"; exit 1; }
 	mkdir -p designs
 	cp $< designs/$(TARGET).json
+
+# CORE RESET AT THE END OF A COMMAND
+include scripts/reset_end.mk
