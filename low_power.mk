@@ -145,6 +145,7 @@ test-own-checks: low-power-tree
 signoff: layout
 	$(MAKE) LEVEL=mre_low_power signoff-command
 	$(MAKE) LEVEL=mre_low_power own-checks
+	+$(LOW_POWER_MAKE) reset-end
 
 # RELEASE
 # Every earlier released layout is built again in the background from the start, its 12 digests
@@ -173,11 +174,13 @@ abstract-against-revision-b:
 	  LEF_OTHER=$(LOW_POWER)/handoff/mre.lef
 
 # CONTINUOUS INTEGRATION
-# The bench on the level's RTL and the gating checks with their bad cases, then its flow through
-# detailed routing with the floorplan check and the early sign-off on its placement, the routed-flow
-# gate, and the equivalence proof of its netlist.
+# The bench and the end-of-command reset bench with its bad case on the level's RTL, the gating
+# checks with their bad cases, then its flow through detailed routing with the floorplan check and
+# the early sign-off on its placement, the routed-flow gate, and the equivalence proof of its
+# netlist.
 ci: low-power-tree
 	$(LOW_POWER_SIGNOFF) --only lock,design,bench --out build/signoff_ci_mre_low_power
+	+$(LOW_POWER_MAKE) reset-end test-reset-end
 	$(MAKE) LEVEL=mre_low_power lp-equiv-rtl test-lp-equiv-rtl lp-gating-assertions test-lp-gating-assertions
 	+$(LOW_POWER_MAKE) synth floorplan place timing check-floorplan test-check-floorplan
 	$(LOW_POWER_SIGNOFF) --early $(LOW_POWER)/place.def --out build/signoff_early_mre_low_power

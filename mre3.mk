@@ -133,6 +133,7 @@ layout: mre3-tree
 signoff: layout
 	$(MAKE) READS=3 signoff-command
 	$(MAKE) READS=3 own-checks
+	+$(MRE3_MAKE) reset-end
 	$(MAKE) READS=3 signoff-revision-c
 
 # The release passes SIGNOFF_RECORD=--record, so that these runs write their figures to
@@ -271,10 +272,12 @@ release-bars:
 	tail -n 4 build/release_bars/mre3.log build/release_bars/mre3_revc.log; exit $$status
 
 # CONTINUOUS INTEGRATION
-# The bench on the derivative's RTL, its flow through detailed routing with the routed-flow gate,
-# and the equivalence proof of its routed netlist.
+# The bench and the end-of-command reset bench with its bad case on the derivative's RTL, its flow
+# through detailed routing with the routed-flow gate, and the equivalence proof of its routed
+# netlist.
 ci: mre3-tree
 	$(MRE3_SIGNOFF) --only lock,design,bench --out build/signoff_ci_mre3
+	+$(MRE3_MAKE) reset-end test-reset-end
 	+$(MRE3_MAKE) synth floorplan place timing check-floorplan test-check-floorplan
 	$(MAKE) READS=3 layout
 	+$(MRE3_MAKE) check-route test-check-route equiv

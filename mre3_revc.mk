@@ -213,6 +213,7 @@ revc-test-own-checks: revc-layout
 signoff-revision-c: revc-layout
 	$(MAKE) READS=3 revc-signoff-command
 	$(MAKE) READS=3 revc-own-checks
+	+$(REVC_MAKE) reset-end
 
 # HAND-OFF VIEWS OF REVISION C
 # The base's set, built and checked in the same way from revision C's layout, with the drop maps
@@ -249,11 +250,12 @@ revc-release-steps:
 	$(MAKE) READS=3 revc-handoff revc-mask-changes test-revc-mask-changes
 
 # CONTINUOUS INTEGRATION
-# Revision C's bench on its RTL, its ECO on the base's routed layout with the routed-flow gate,
-# and the equivalence proof of its netlist.
+# Revision C's bench and the end-of-command reset bench with its bad case on its RTL, its ECO on the
+# base's routed layout with the routed-flow gate, and the equivalence proof of its netlist.
 revc-ci: revc-sources
 	$(REVC_SIGNOFF) --only lock,design,bench --out build/signoff_ci_mre3_revc
 	$(MAKE) READS=3 revc-test-bench-checks
+	+$(REVC_MAKE) reset-end test-reset-end
 	$(MAKE) READS=3 revc-layout
 	+$(REVC_MAKE) revc-check-route revc-equiv
 endif

@@ -142,6 +142,7 @@ revb-scan-description: $(REVB_BUILD)/final.def
 signoff-revision-b: $(REVB_BUILD)/final.gds $(REVB_BUILD)/final_report.txt revb-sources
 	$(REVB_SIGNOFF) --out build/signoff_full$(GRADE_SUFFIX)_revb
 	$(MAKE) $(REVB_SETTINGS) own-checks
+	$(MAKE) $(REVB_SETTINGS) reset-end
 
 # REVISION A AS RELEASED
 # Release 1.2's verdict on revision A stands only while make rebuilds the same layouts. The GDS
@@ -192,9 +193,11 @@ revb-lef-compare-grades:
 	  LEF_REFERENCE=build/mre_revb/handoff/mre.lef LEF_OTHER=$(REVB_BUILD)/handoff/mre.lef
 
 # CONTINUOUS INTEGRATION
-# After the grade's revision A flow: revision B's bench on the patched RTL, the ECO through
-# detailed routing with its router and slack gate, and the equivalence proof against the patched RTL.
+# After the grade's revision A flow: revision B's bench and the end-of-command reset bench with its
+# bad case on the patched RTL, the ECO through detailed routing with its router and slack gate, and
+# the equivalence proof against the patched RTL.
 ci-revision-b: revb-bench
+	$(MAKE) $(REVB_SETTINGS) reset-end test-reset-end
 	$(MAKE) revb-check-route revb-equiv
 
 # OWN CLOCK CHECK
