@@ -76,12 +76,27 @@ proc port_chain {port} {
     set net [[$buffer findITerm Y] getNet]
     lappend chain $net
   }
-  if {[llength $chain] == 0} { error "eco: no buffer on port $port" }
   return $chain
 }
 
+# Where every net of that chain reaches M5, the net nearest the port through buffers and
+# inverters whose wires stay below M5, with its polarity (1 where it carries the port inverted).
 proc port_tap {port} {
-  foreach net [lreverse [port_chain $port]] { if {[upper_shapes $net] == 0} { return $net } }
+  global block
+  foreach net [lreverse [port_chain $port]] { if {[upper_shapes $net] == 0} { return [list $net 0] } }
+  set nodes [list [list [[$block findBTerm $port] getNet] 0]]
+  for {set index 0} {$index < [llength $nodes] && $index < 128} {incr index} {
+    lassign [lindex $nodes $index] net inverted
+    if {[upper_shapes $net] == 0} { return [list $net $inverted] }
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {![$pin isInputSignal] || ![regexp {^(BUF|INV)} $master]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend nodes [list $output [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+    }
+  }
   error "eco: every net behind $port reaches M5 or above"
 }
 
@@ -113,21 +128,30 @@ proc find_gate {pattern classes} {
   return [lindex $found 0]
 }
 
-proc chain {port} { return [port_chain $port] }
+# Every net of the buffer tree behind a port, since repair may split its fanout over buffers.
+proc tree {port} {
+  global block
+  set nets [list [[$block findBTerm $port] getNet]]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    foreach pin [[lindex $nets $index] getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && $output ni $nets} { lappend nets $output }
+    }
+  }
+  return $nets
+}
+
+# The base's gate as find_gate gives it where it is unique and its output stays below M5, or "".
+proc existing {pattern classes} {
+  foreach class $classes { if {[llength $class] == 0 || "" in $class} { return "" } }
+  if {[catch {find_gate $pattern $classes} net] || [upper_shapes $net]} { return "" }
+  return $net
+}
+
 proc flop_qn {pattern} { return [[[find_inst $pattern] findITerm QN] getNet] }
 
-set ack_n [flop_qn {u_regs.ack$*}]
-set access [find_gate {^AND2} [list [list $ack_n] [chain cfg_req]]]
-set we_n [find_gate {^INV} [list [chain cfg_we]]]
-set read_enable [find_gate {^AND2} [list [list $we_n] [list $access]]]
-set address_32_zero [find_gate {^NOR2} [list [chain cfg_addr\[3\]] [chain cfg_addr\[2\]]]]
-set address_74_any [find_gate {^OR4} [list [chain cfg_addr\[4\]] [chain cfg_addr\[5\]] [chain cfg_addr\[6\]] [chain cfg_addr\[7\]]]]
-set address_74_zero [find_gate {^INV} [list [list $address_74_any]]]
-set address_1_n [find_gate {^INV} [list [chain cfg_addr\[1\]]]]
-set address_01 [find_gate {^AND2} [list [chain cfg_addr\[0\]] [list $address_1_n]]]
-set write_enable [port_tap cfg_we]
-set data_0 [port_tap cfg_wdata\[0\]]
-set data_1 [port_tap cfg_wdata\[1\]]
 
 # SPARE GATES
 # Every free spare gate of the base, by cluster. A function goes to the nearest gate that can
@@ -208,6 +232,41 @@ proc anchor_of {nets {extra {}}} {
 proc gate {function name args} {
   return [spare_function $function $name [anchor_of $args] $args]
 }
+
+# A port's level at a tap, through a spare inverter where the tap carries it inverted.
+proc port_level {port} {
+  lassign [port_tap $port] net inverted
+  if {!$inverted} { return $net }
+  return [gate INV [string map {[ _ ] {}} $port] $net]
+}
+
+# ACCESS AND ADDRESS DECODES
+# The register port's own gates where they can be found below M5, otherwise spares on taps of the
+# ports, since the timing repair of a base may remap or rebuffer a decode.
+set write_enable [port_level cfg_we]
+set data_0 [port_level cfg_wdata\[0\]]
+set data_1 [port_level cfg_wdata\[1\]]
+set ack_n [flop_qn {u_regs.ack$*}]
+
+set access [existing {^AND2} [list [list $ack_n] [tree cfg_req]]]
+if {$access eq ""} { set access [gate INV access [gate NAND2 access_n [port_level cfg_req] $ack_n]] }
+set read_enable [existing {^AND2} [list [list [existing {^INV} [list [tree cfg_we]]]] [list $access]]]
+if {$read_enable eq ""} { set read_enable [gate NOR2 read_enable [gate INV access_inverted $access] $write_enable] }
+set address_32_zero [existing {^NOR2} [list [tree cfg_addr\[3\]] [tree cfg_addr\[2\]]]]
+if {$address_32_zero eq ""} {
+  set address_32_zero [gate NOR2 address_32_zero [port_level cfg_addr\[3\]] [port_level cfg_addr\[2\]]]
+}
+set address_74_any [existing {^OR4} [list [tree cfg_addr\[4\]] [tree cfg_addr\[5\]] [tree cfg_addr\[6\]] [tree cfg_addr\[7\]]]]
+if {$address_74_any eq ""} {
+  set address_74_any [gate NAND2 address_74_any [gate NOR2 address_54_zero [port_level cfg_addr\[5\]] [port_level cfg_addr\[4\]]] \
+    [gate NOR2 address_76_zero [port_level cfg_addr\[7\]] [port_level cfg_addr\[6\]]]]
+}
+set address_74_zero [existing {^INV} [list [list $address_74_any]]]
+if {$address_74_zero eq ""} { set address_74_zero [gate INV address_74_zero $address_74_any] }
+set address_1_n [existing {^INV} [list [tree cfg_addr\[1\]]]]
+if {$address_1_n eq ""} { set address_1_n [gate INV address_1_n [port_level cfg_addr\[1\]]] }
+set address_01 [existing {^AND2} [list [tree cfg_addr\[0\]] [list $address_1_n]]]
+if {$address_01 eq ""} { set address_01 [gate NOR2 address_01 [gate INV address_0_n [port_level cfg_addr\[0\]]] [gate INV address_1_decode $address_1_n]] }
 
 # CLEAR WRITE
 # A COMMAND write (address 1) with operation 3.
