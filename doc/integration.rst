@@ -935,7 +935,9 @@ The two resets need no order, and either may be asserted alone.
 - The core never waits for the register port. A register port reset alone
   returns the registers to their defaults and lets a run or BIST in the core
   go on, but its result is not reported.
-- A core reset during a run or BIST aborts it, and STATUS reports ABORTED.
+- A core reset during a run or BIST aborts it, and STATUS reports ABORTED,
+  unless the command ended first. The interface description, section STATUS,
+  gives the edge at which an end still counts.
 
 Test
 ----

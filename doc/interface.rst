@@ -157,9 +157,18 @@ then:
   sees the write.
 
 An accepted command ends with DONE, or with ABORTED if the core is reset first.
-BUSY falls at either. A COMMAND write with operation 0 changes nothing. So does
-operation 3 in revisions A and B, which includes ``mre3`` of release 1.5 and
-the base of release 1.6. In revision C operation 3 is CLEAR.
+BUSY falls at either. The first ``clk_core`` edge that samples ``rst_core_n``
+low is edge 0 of a core reset. A run whose last merged word is taken at edge 2
+or earlier ends with DONE and its copies, and no merged word is taken from edge
+3 on. A BIST ends with DONE and its copies if its last edge is edge 3 or
+earlier, where the last edge of a BIST is the one before the first edge that
+would sample ``smp_ready`` high again. A command that has not ended by then
+ends with ABORTED, which is set two ``clk_cfg`` edges after CORE_RESET, and the
+result registers keep the previous copies.
+
+A COMMAND write with operation 0 changes nothing. So does operation 3 in
+revisions A and B, which includes ``mre3`` of release 1.5 and the base of
+release 1.6. In revision C operation 3 is CLEAR.
 
 At three reads
 --------------
@@ -267,8 +276,8 @@ CLEAR while BUSY                                               the four flags cl
                                                                the command ends with DONE or ABORTED, or
                                                                REFUSED by the core, as before
 CLEAR while the core is in reset                               taken and never refused, the four flags clear
-                                                               (ABORTED of that reset too) and CORE_RESET
-                                                               stays set
+                                                               (ABORTED of that reset too, if already set)
+                                                               and CORE_RESET stays set
 CLEAR at the edge of an end, abort or refusal                  that event's flag stays set, and the other
                                                                flags clear
 CLEAR at the edge where a BIST ends                            DONE and LAST_BIST stay set, BIST_PASS stays
@@ -291,8 +300,13 @@ START after BIST                                               runs; every word 
                                                                every merged sample is an erasure and ERASED
                                                                reads 36,864
 merged word offered but not taken                              not counted in ERASED; counted once when taken
-core reset during a run or BIST                                ABORTED; results of the previous command kept,
-                                                               ERASED too
+core reset during a run or BIST                                ABORTED, with the previous command's results
+                                                               kept, ERASED too, unless the command ends by
+                                                               then; edge 0 samples ``rst_core_n`` low, and
+                                                               a run whose last merged word is taken at edge
+                                                               2 or earlier, or a BIST whose last edge is
+                                                               edge 3 or earlier, ends with DONE and its
+                                                               copies
 BIST after a START                                             runs; COUNT, CAPTURE, MASKED, SEGMAP, CYCLES and
                                                                ERASED keep the START's copy
 core reset during the command handshake                        ABORTED; the core does not run the command

@@ -361,7 +361,8 @@ A core reset alone:
 
 - holds ``smp_ready`` and ``mrg_valid`` low;
 - clears the counts, started bits and capture flags, and empties the FIFO;
-- aborts a run or a BIST; the register port reports the command as aborted;
+- aborts a run or a BIST that has not ended by then (see Commands), which the
+  register port reports as aborted;
 - leaves every register of the register port as it was.
 
 A register port reset alone:
@@ -399,9 +400,20 @@ register port while the request is high.
 
 An outstanding command ends when the register port sees the synchronized done
 level low and then high. It then copies the core's results into its own
-registers and sets DONE. If the synchronized core reset level appears while a
-command is outstanding or in its handshake, the command is reported as
-ABORTED, and a BIST cut short never reads as a pass.
+registers and sets DONE.
+
+A core reset keeps the core's done level and its results, and the done level
+falls at the first edge after the reset. The sequencer takes its registered
+reset one edge after the reset level, so it enters reset at edge 4 of the core
+reset (edges counted as in Resets). A command that it ends at edge 3 or
+earlier therefore raises the done level at most one ``clk_core`` cycle after
+the reset level rises. A run ends one edge after its last merged word is
+taken, which is at edge 2 at the latest, since ``mrg_valid`` is sampled low
+from edge 3. If the synchronized core reset level appears while a command is
+outstanding or in its handshake, the register port waits one more ``clk_cfg``
+edge, which covers that cycle. A done level seen low and then high by that
+edge ends the command with DONE. Otherwise the command is reported as ABORTED
+at that edge, and a BIST cut short never reads as a pass.
 
 Each side sees the other's reset as a synchronized level, whose synchronizer
 resets to "partner in reset". A core whose partner is in reset drops ``ack``
