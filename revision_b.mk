@@ -139,8 +139,9 @@ revb-scan-description: $(REVB_BUILD)/final.def
 	cp $(REVB_BUILD)/scan_chains.txt views/$(REVB_TARGET).scan_chains.txt
 
 # SIGN-OFF
+# SIGNOFF_RECORD=--record on the make line writes the run's figures to runs/signoff.csv.
 signoff-revision-b: $(REVB_BUILD)/final.gds $(REVB_BUILD)/final_report.txt revb-sources
-	$(REVB_SIGNOFF) --out build/signoff_full$(GRADE_SUFFIX)_revb
+	$(REVB_SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff_full$(GRADE_SUFFIX)_revb
 	$(MAKE) $(REVB_SETTINGS) own-checks
 	$(MAKE) $(REVB_SETTINGS) reset-end
 

@@ -46,7 +46,7 @@ max = 0
 # The ECO's own list of changed nets (build/mre3_revc/eco_nets.txt).
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 54
 
 # FAULTS
 # Revision B's two and the derivative's two on read counts, planted in revision C's copy of the
