@@ -47,22 +47,20 @@ proc bus_base {name} {
   return $base
 }
 
-# The kit's clock gates give GCLK its rising arc only in a timing group without a condition, and
-# OpenSTA turns such a group off once another group's condition is held true, as SE is by scan_en in
-# shift. Every register behind a gate would then have no rising clock, so it would drop out of the
-# mean that at_mean_arrival takes and its paths would go untimed, where sign-off times them. Each
-# gate's SE is therefore cut from scan_en and held at 0 before the constraints are read, which
-# leaves the rising arc on in both modes and, in func, changes nothing.
-proc free_gate_test_enables {} {
-  set freed 0
-  foreach cell [get_cells *] {
-    if {![get_property $cell is_clock_gate]} continue
-    set pin [get_pins -of_objects $cell -filter "name == SE"]
-    disconnect_pin [get_nets -of_objects $pin] $pin
-    set_case_analysis 0 $pin
-    incr freed
+# {clock {reached timed}}: the register clock pins that each clock reaches, and those of them at which
+# both of its edges arrive. A clock gate that passes one edge alone leaves its registers untimed.
+proc registers_by_clock {} {
+  set counts {}
+  foreach clock [all_clocks] {
+    set reached 0
+    set timed 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      incr reached
+      if {[get_property $pin arrival_max_rise] > -1e30 && [get_property $pin arrival_max_fall] > -1e30} { incr timed }
+    }
+    dict set counts [get_name $clock] [list $reached $timed]
   }
-  check [expr {$freed > 0}] "SE of $freed clock gates cut from scan_en, so that the gates pass the rising edge"
+  return $counts
 }
 
 # {name direction} of every bit of the Liberty cell's ports.
@@ -223,7 +221,6 @@ switch $step {
     foreach library [corner_libraries $corner] { read_liberty $library }
     link_netlist [view mre.v] mre
     read_spef [view [expr {$corner eq "FF" ? "mre_min.spef" : "mre_max.spef"}]]
-    free_gate_test_enables
     set ::handoff_view 1
     set ::clock_tree_built 1
     read_sdc constraints/mre_$mode.sdc
@@ -399,9 +396,21 @@ switch $step {
       "[file tail $spef]: every loaded net annotated ($unannotated drivers without a load, [llength $loaded] loaded unannotated, $partial partial)"
 
     # Constraints
-    free_gate_test_enables
     set sdc [view mre_${mode}_$corner.sdc]
     read_constraints $sdc [file tail $sdc]
+
+    # Constants
+    # In shift the SDC holds SE of every clock gate at 0 against the 1 from scan_en, and the timer
+    # warns once for each such pin as it propagates the constants. No other warning may come.
+    set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter is_clock_gate *] -filter "name == SE"]
+    set values {}
+    set text [quoted {foreach pin $gate_enables { lappend values [sta::pin_sim_logic_value $pin] }}]
+    set held [llength [lsearch -all $values 0]]
+    set overrides [regexp -all -line {STA-1521\] propagated logic value 1 differs from constraint value of 0 on pin \S+/SE\.$} $text]
+    set others [expr {[regexp -all -line {WARNING|ERROR} $text] - $overrides}]
+    check [expr {$others == 0 && $overrides == ($mode eq "shift" ? $held : 0)}] \
+      "[file tail $sdc]: SE at 0 on $held of [llength $gate_enables] clock gates, $overrides warnings for them and $others others"
+
     set findings [setup_findings]
     set reference_file $output/reference_$mode.setup
     if {![file exists $reference_file]} {
@@ -418,6 +427,24 @@ switch $step {
     }
     check [expr {![llength $added]}] \
       "[file tail $sdc]: check_setup finds nothing beyond the committed constraints ([llength $findings] findings, [llength $added] new [lrange $added 0 4])"
+
+    # Registers and endpoints
+    # Every register that a clock reaches must see both of its edges, and in shift no endpoint may go
+    # unconstrained. In func the committed constraints leave the D pins of the two reset
+    # synchronizers' first flops unconstrained, and the findings above hold the SDC to those.
+    set unconstrained [llength [lsearch -all -glob -index 0 $findings "unconstrained endpoint*"]]
+    if {$mode eq "shift"} {
+      check [expr {$unconstrained == 0}] "[file tail $sdc]: no unconstrained endpoint ($unconstrained)"
+    }
+    set untimed 0
+    dict for {clock counts} [registers_by_clock] {
+      lassign $counts reached timed
+      puts [format "NOTE  %-10s %5d register clock pins, %5d with both edges" $clock $reached $timed]
+      incr untimed [expr {$reached - $timed}]
+    }
+    check [expr {$untimed == 0}] "[file tail $sdc]: every register sees both edges of its clock ($untimed do not)"
+    puts [format "NOTE  worst slack in %s at %s: setup %.1f ps, hold %.1f ps" $mode $corner \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
     set slacks [port_slacks]
     set file [open $output/flat_${mode}_$corner.slacks w]
