@@ -69,8 +69,11 @@ test-check-lef-compare:
 	! $(RUN_CHECK) $(LEF_BAD)/layer.log $(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_BAD)/layer.lef
 	@$(call EXPECT_FAILURE,$(LEF_BAD)/layer.log)
 
-# The bad case drops a pin from the LEF and misnames a port in one SDC, in a copy of the views.
+# The first bad case drops a pin from the LEF and misnames a port in one SDC, in a copy of the
+# views. The second drops the case on the clock gates' SE from the shift SDC at SS, and must fail
+# on the registers behind the gates.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
+HANDOFF_GATES_BAD := $(HANDOFF_CHECK)/bad_gates
 
 test-check-handoff:
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
@@ -81,6 +84,14 @@ test-check-handoff:
 	@( $(call handoff_check,$(HANDOFF_BAD)/views,$(HANDOFF_BAD),views reference:func timing:func:SS) ) \
 	  > $(HANDOFF_BAD)/check.log; status=$$?; cat $(HANDOFF_BAD)/check.log; test $$status -ne 0
 	@$(call EXPECT_FAILURE,$(HANDOFF_BAD)/check.log)
+	rm -rf $(HANDOFF_GATES_BAD) && mkdir -p $(HANDOFF_GATES_BAD)/views
+	ln -s $(abspath $(HANDOFF))/* $(HANDOFF_GATES_BAD)/views/
+	rm $(HANDOFF_GATES_BAD)/views/mre_shift_SS.sdc
+	sed -f tests/cases/handoff_gates_bad/sdc.sed $(HANDOFF)/mre_shift_SS.sdc > $(HANDOFF_GATES_BAD)/views/mre_shift_SS.sdc
+	@( $(call handoff_check,$(HANDOFF_GATES_BAD)/views,$(HANDOFF_GATES_BAD),reference:shift timing:shift:SS) ) \
+	  > $(HANDOFF_GATES_BAD)/check.log; status=$$?; cat $(HANDOFF_GATES_BAD)/check.log; test $$status -ne 0
+	@grep '^FAIL  .*every register sees both edges' $(HANDOFF_GATES_BAD)/check.log > /dev/null \
+	  && echo "check failed on the registers behind the clock gates, as it should"
 
 # DROP MAPS
 # Both modes' drop maps and their summary go beside the views. They come from the last sign-off run
