@@ -191,8 +191,13 @@ foreach command $sdc_commands {
 
 # CONSTRAINTS AFTER THE TREE
 # The file is sourced rather than read by read_sdc, whose own lines run past any Tcl wrapper.
+# The views are timed with the kit's Liberty as it stands, under which the clock gates need a case
+# of their own in shift, set ahead of the constraints so that the mean arrivals that the port
+# delays take count the registers behind the gates. The layout tool and sign-off pass the rising
+# edge through a gate held open, so the committed constraints leave it out.
 set ::handoff_view 1
 set ::clock_tree_built 1
+if {$mode eq "shift"} { source flow/handoff_gates.sdc }
 source $sdc_file
 
 # WRITING

@@ -213,8 +213,9 @@ switch $step {
   reference {
     # COMMITTED CONSTRAINTS ON THE SAME NETLIST
     # Whatever check_setup finds under the committed constraints belongs to them. The hand-off SDC
-    # must add nothing, and its port slacks are set beside theirs. A step that names no corner
-    # times SS.
+    # must add nothing, and its port slacks are set beside theirs. In shift the committed
+    # constraints take the clock gates' case of the views, as the SDC writer adds it. A step that
+    # names no corner times SS.
     set mode $env(CHECK_MODE)
     set corner [expr {[info exists env(CHECK_CORNER)] && $env(CHECK_CORNER) ne "" ? $env(CHECK_CORNER) : "SS"}]
     foreach lef $lef_files { read_lef $lef }
@@ -223,6 +224,7 @@ switch $step {
     read_spef [view [expr {$corner eq "FF" ? "mre_min.spef" : "mre_max.spef"}]]
     set ::handoff_view 1
     set ::clock_tree_built 1
+    if {$mode eq "shift"} { read_sdc flow/handoff_gates.sdc }
     read_sdc constraints/mre_$mode.sdc
     set_propagated_clock [all_clocks]
     set file [open $output/reference_$mode.setup w]
