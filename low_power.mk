@@ -148,8 +148,8 @@ signoff: layout
 	+$(LOW_POWER_MAKE) reset-end
 
 # RELEASE
-# Every earlier released layout is built again in the background from the start, its 12 digests
-# are compared with release 1.7's, and revision B's hand-off views are built from its layout, whose
+# Every other released layout is built again in the background from the start, its 12 digests
+# are compared with those signed off with the core reset mend, and revision B's hand-off views are built from its layout, whose
 # abstract is the reference for the level's. Beside it run the level's sign-off and release steps,
 # and last its release bars.
 .PHONY: release-steps abstract-against-revision-b

@@ -165,8 +165,9 @@ test-own-checks: mre3-tree
 
 # RELEASED LAYOUTS
 # Revisions A and B of both grades are built from files that the derivative leaves as they are,
-# so their four layouts must come out as released in release 1.3. The two grades build side by
-# side, four flow threads each, with their logs in build/released_layouts.
+# so their four layouts must come out as signed off with the core reset mend (views/layouts.digests).
+# The two grades build side by side, four flow threads each, with their logs in
+# build/released_layouts.
 .PHONY: check-released-layouts
 check-released-layouts:
 	@mkdir -p build/released_layouts
@@ -175,7 +176,8 @@ check-released-layouts:
 	status=0; wait $$standard || { echo "1.40 GHz layouts did not build: build/released_layouts/standard.log"; status=1; }; \
 	wait $$fast || { echo "1.50 GHz layouts did not build: build/released_layouts/fast.log"; status=1; }; \
 	exit $$status
-	$(RUN_CHECK) build/released_layouts/digests.log python3 scripts/layout_digest.py views/released_layouts.digests
+	grep ' build/mre\(_fast\)\?\(_revb\)\?/' $(RELEASED_DIGESTS) > build/released_layouts/revisions_a_b.digests
+	$(RUN_CHECK) build/released_layouts/digests.log python3 scripts/layout_digest.py build/released_layouts/revisions_a_b.digests
 	$(MAKE) READS=3 released-clock-checks
 	$(MAKE) READS=3 released-handoff released-power
 
@@ -208,18 +210,20 @@ released-power:
 	status=0; wait $$standard || status=1; wait $$fast || status=1; \
 	tail -n 2 build/released_layouts/power_*.log; exit $$status
 
-# EVERY RELEASED LAYOUT AGAINST RELEASE 1.7
+# EVERY RELEASED LAYOUT AGAINST THE SIGNED-OFF ONES
 # Revisions A and B of both grades as above, mre3's base through its timing ECO stage and revision
-# C's ECO are built again without sign-off, and each final DEF and GDS must equal release 1.7's.
-# The three builds share no folder, so make -j3 runs them side by side, four flow threads each.
+# C's ECO are built again without sign-off, and each final DEF and GDS must equal the one signed
+# off with the core reset mend. The three builds share no folder, so make -j3 runs them side by
+# side, four flow threads each.
 RELEASED_LAYOUTS := build/released_layouts
-RELEASED_DIGESTS := views/release_1_7.digests
+RELEASED_DIGESTS := views/layouts.digests
 
 .PHONY: released-layouts-digests test-released-layouts-digests released-layouts-standard released-layouts-fast \
   released-layouts-mre3
 
 released-layouts-digests: released-layouts-standard released-layouts-fast released-layouts-mre3
-	$(RUN_CHECK) $(RELEASED_LAYOUTS)/digests_1_7.log python3 scripts/layout_digest.py $(RELEASED_DIGESTS)
+	grep -v ' build/mre_low_power/' $(RELEASED_DIGESTS) > $(RELEASED_LAYOUTS)/released.digests
+	$(RUN_CHECK) $(RELEASED_LAYOUTS)/digests.log python3 scripts/layout_digest.py $(RELEASED_LAYOUTS)/released.digests
 
 released-layouts-standard released-layouts-fast: released-layouts-%:
 	@mkdir -p $(RELEASED_LAYOUTS)
@@ -237,8 +241,8 @@ test-released-layouts-digests:
 	cp $(MRE3)/final.def $(RELEASED_LAYOUTS)/bad/final.def
 	echo "# one line more" >> $(RELEASED_LAYOUTS)/bad/final.def
 	grep ' $(MRE3)/final.def$$' $(RELEASED_DIGESTS) | sed 's# $(MRE3)/# $(RELEASED_LAYOUTS)/bad/#' \
-	  > $(RELEASED_LAYOUTS)/bad/release_1_7.digests
-	! $(RUN_CHECK) $(RELEASED_LAYOUTS)/bad/digests.log python3 scripts/layout_digest.py $(RELEASED_LAYOUTS)/bad/release_1_7.digests
+	  > $(RELEASED_LAYOUTS)/bad/released.digests
+	! $(RUN_CHECK) $(RELEASED_LAYOUTS)/bad/digests.log python3 scripts/layout_digest.py $(RELEASED_LAYOUTS)/bad/released.digests
 	@$(call EXPECT_FAILURE,$(RELEASED_LAYOUTS)/bad/digests.log)
 	@rm $(RELEASED_LAYOUTS)/bad/final.def
 
