@@ -8,7 +8,8 @@ revision B, the ERASED register by functional ECO, added R21 to R24, and the
 review of the three-read derivative ``mre3`` added R25 to R29, and its
 first release run added R30. The review of revision C of ``mre3``, CLEAR by
 a metal-only change on a base with spare cells, added R31 to R33, and the
-review of the low-power layout of revision B added R34 to R36. Each
+review of the low-power layout of revision B added R34 to R36. The core
+reset at a command's end, found after release 1.8, added R37 to R39. Each
 finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The result column gives the
 outcome in release 1.2, commit f33871a (runs/16), which ran every covering test
@@ -19,7 +20,9 @@ release 1.3, commit 885e827 (runs/18). R25 to R30 concern ``mre3``, and their
 outcome is that of release 1.5, commit daab491 (runs/26), in which ``mre3``
 is signed off. R31 to R33 concern revision C, and their outcome is that of
 release 1.6, commit 8e0dd25 (runs/29). R34 to R36 concern the low-power
-layout, and their outcome is that of release 1.8 (runs/33).
+layout, and their outcome is that of release 1.8 (runs/33). R37 to R39
+concern every level, and their outcome is that of the sign-off runs of
+runs/35, made without a release.
 
 .. list-table::
    :header-rows: 1
@@ -506,3 +509,47 @@ layout, and their outcome is that of release 1.8 (runs/33).
        mode, and at SS in both modes as the last step of the level's layout.
      - release 1.8: slowest tree slew 40.3 ps at SS (limit 50), with
        buffers sized by load and the BUFx8 macro trunk buffer.
+   * - R37
+     - A core reset whose first low sample falls at or just after the edge
+       that takes a run's last merged word, or just after a BIST's end,
+       reports ABORTED with the previous copies whenever no ``clk_cfg``
+       edge falls between the rise of the done level and that of the reset
+       level, since the core cleared its done level in reset and the
+       register port gave the reset priority.
+     - high
+     - The core keeps its done level through a core reset, and the register
+       port aborts one ``clk_cfg`` edge after it sees the reset, so that an
+       end seen by then wins. The interface description gives the boundary
+       in edges of the reset (a run's last word taken at edge 2, a BIST's
+       last edge at edge 3).
+     - The end-of-command reset bench at eight ``clk_cfg`` phases on every
+       level's RTL, with its bad case (``reset-end``, ``test-reset-end``).
+     - runs/35: 168 of 168 trials on every level; without the mend 84 of
+       168 miss on revision B.
+   * - R38
+     - The delivered shift SDC holds ``scan_en`` at 1, and with the kit's
+       Liberty OpenSTA then gives no rising clock to the registers behind
+       the unit clock gates, which go untimed. The hand-off check hid this,
+       because it cut every gate's SE from ``scan_en`` first.
+     - medium
+     - The SDC writer holds SE of every clock gate at 0 in the shift views,
+       ahead of the constraints, and the check reads the netlist and SDC as
+       delivered.
+     - The hand-off check on every level, with a bad case that drops the
+       gates' case (``check-handoff``, ``test-check-handoff``).
+     - runs/34: no unconstrained endpoint and every shift clock pin timed on
+       every level; the bad case fails on the registers behind the gates.
+   * - R39
+     - With a changed netlist, ``mre3``'s global placement can draw gates that
+       read the sample macros' upper data pins over the macro row, and
+       legalization then sets them in the east logic column, far from their
+       slice. The base missed setup by 22 ps in sign-off.
+     - medium
+     - In the derivative's tree the place stage moves every cell that global
+       placement leaves over the macro row down into the strip before
+       legalization.
+     - ``make READS=3 layout`` and the base's sign-off.
+     - runs/35: the base's setup at SS rose from -22.2 ps (sign-off's slack
+       group) to +37.3 ps in the base's sign-off, and revision C's ECO ran on
+       that base.
+

@@ -27,6 +27,13 @@ Each table names its source, which is the sign-off command's run in the
 release run, the project's own checks on the same layout
 (``make own-checks``), or the closure report (``make closure-report``).
 
+Every level was then laid out again from the RTL with the core reset mend
+(the interface description, section STATUS) and signed off once more
+(runs/35), with new hand-off views (`Hand-off files`_). The README gives
+each level's figures from those runs. A figure below that names an earlier
+release comes from that release's layout and was not measured again, apart
+from the hand-off views' figures, which are the new layouts'.
+
 Speed grades
 ------------
 
@@ -882,9 +889,10 @@ hold uncertainty, a 5% derate on cells and nets, and 10% on the macros.
 
 A chip that times hold at the block's ports with the hand-off models must
 keep 3.3 ps more hold margin there than the models report, at every corner
-and in both modes. The models can read a hold slack up to that much better
-than the flat netlist does, on revision C's ``cfg_addr[3]`` at SS (see
-`Models against the flat netlist`_). The models do not carry this margin
+and in both modes. The models of runs/35 read a hold slack up to 2.7 ps
+better than the flat netlist does, on revision C's ``cfg_addr[2]`` at SS,
+and those of release 1.7 up to 3.3 ps (see `Models against the flat
+netlist`_). The models do not carry this margin
 themselves.
 
 Resets
@@ -1220,13 +1228,35 @@ corner, because the port delays include that corner's clock arrival at the
 reference register of the committed constraints: late for every maximum
 delay and early for every minimum delay, as the timer takes that reference
 pin. Each file names its reference registers and their arrivals in its
-header. Timed on the flat netlist, their port slacks lie within 1.6 ps of the
-committed constraints' at SS and FF in both modes (1.8 ps in the 1.50 GHz
-grade, ``make check-handoff``). The model
+header. Timed on the flat netlist, their port slacks lie within 2.6 ps of the
+committed constraints' at SS and FF in both modes in revision B at 1.40 GHz,
+2.2 ps at 1.50 GHz, 1.8 ps in ``mre3``'s base, 1.8 ps in revision C and
+1.1 ps in ``mre_low_power`` (``make check-handoff`` on the layouts of
+runs/35). The model
 writer drops the exceptions that name ``-through`` or ``-to`` pins (the
 maximum delays between the two functional clocks and the false path into the
 lockup latch). Those exceptions cover paths inside the block, which the
 model does not hold.
+
+In shift, ``scan_en`` holds SE of every clock gate at 1. With the kit's
+Liberty, OpenSTA then turns off the gate's only rising arc from CLK to
+GCLK, and every register behind the gate loses its rising clock. The shift
+SDCs therefore also hold SE of each clock gate at 0, in one
+``set_case_analysis`` that names the gates' SE pins (19 in ``mre``, 15 in
+``mre3``, 58 in ``mre_low_power``). It stands ahead of the constraints, so
+that the port delays' reference arrivals count the registers behind the
+gates. The gates then pass both edges as in func, and those registers are
+timed. OpenSTA warns once for each of these pins (STA-1521), because the
+case overrides the 1 from ``scan_en``, and these warnings are expected. The
+committed constraints leave the case out, because the layout tool and
+sign-off pass the rising edge through a gate held open.
+
+``make check-handoff`` reads ``mre.v``, the SPEF and each SDC exactly as
+delivered. It fails on any other warning, on an unconstrained endpoint in
+shift, and on a register or macro clock pin that lacks either edge of its
+clock. On the layouts of runs/35 every shift clock pin of every level saw
+both edges at SS, TT and FF, and runs/34 gives the counts and the worst
+shift slacks with the delivered files.
 
 Models against the flat netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1241,48 +1271,55 @@ func-mode chain input's setup checks end at ``set_max_delay`` bounds, which
 the model counts with the clock latency inside the block, so they are
 listed and not compared. The table gives, for each released design, corner
 and mode, the most pessimistic and the most optimistic port, model minus
-flat, from the release 1.7 run (runs/30).
+flat, from ``make check-handoff`` on the layouts of runs/35.
 
-==============  ======  =====  ==================================  ==================================
-design          corner  mode   most pessimistic                    most optimistic
-==============  ======  =====  ==================================  ==================================
-``mre`` B,      SS      func   -14.3 ps, ``cfg_addr[3]`` setup     +1.3 ps, ``scan_in[8]`` hold
-1.40 GHz        SS      shift  -14.4 ps, ``cfg_addr[3]`` setup     +0.8 ps, ``scan_in[8]`` hold
-\               TT      func   -9.5 ps, ``cfg_addr[3]`` setup      +0.8 ps, ``scan_in[8]`` hold
-\               TT      shift  -9.6 ps, ``cfg_addr[3]`` setup      +0.5 ps, ``scan_in[8]`` hold
-\               FF      func   -7.4 ps, ``cfg_addr[3]`` setup      +0.5 ps, ``scan_in[8]`` hold
-\               FF      shift  -7.5 ps, ``cfg_addr[3]`` setup      +0.3 ps, ``mrg_valid`` hold
-``mre`` B,      SS      func   -12.1 ps, ``cfg_req`` setup         +1.9 ps, ``scan_in[3]`` hold
-1.50 GHz        SS      shift  -12.2 ps, ``cfg_req`` setup         +1.5 ps, ``scan_in[1]`` hold
-\               TT      func   -8.8 ps, ``cfg_wdata[0]`` setup     +1.2 ps, ``scan_in[7]`` hold
-\               TT      shift  -8.8 ps, ``cfg_wdata[0]`` setup     +0.9 ps, ``scan_in[7]`` hold
-\               FF      func   -7.3 ps, ``cfg_wdata[1]`` setup     +0.9 ps, ``scan_in[4]`` hold
-\               FF      shift  -7.4 ps, ``cfg_wdata[1]`` setup     +0.6 ps, ``scan_in[4]`` hold
-``mre3``        SS      func   -10.8 ps, ``cfg_wdata[1]`` setup    +1.5 ps, ``scan_in[5]`` hold
-base            SS      shift  -10.8 ps, ``cfg_wdata[1]`` setup    +1.3 ps, ``scan_in[0]`` hold
-\               TT      func   -7.9 ps, ``cfg_wdata[1]`` setup     +1.0 ps, ``smp_start`` hold
-\               TT      shift  -8.0 ps, ``cfg_wdata[1]`` setup     +0.8 ps, ``scan_in[0]`` hold
-\               FF      func   -6.6 ps, ``cfg_wdata[1]`` setup     +0.7 ps, ``smp_read[2]`` hold
-\               FF      shift  -6.6 ps, ``cfg_wdata[1]`` setup     +0.6 ps, ``cfg_addr[1]`` hold
-``mre3_revc``   SS      func   -14.1 ps, ``cfg_addr[7]`` setup     +3.3 ps, ``cfg_addr[3]`` hold
-\               SS      shift  -14.1 ps, ``cfg_addr[7]`` setup     +3.2 ps, ``cfg_addr[3]`` hold
-\               TT      func   -10.1 ps, ``cfg_addr[6]`` setup     +1.8 ps, ``cfg_addr[3]`` hold
-\               TT      shift  -10.1 ps, ``cfg_addr[6]`` setup     +1.8 ps, ``cfg_addr[3]`` hold
-\               FF      func   -8.1 ps, ``cfg_addr[7]`` setup      +1.2 ps, ``cfg_addr[2]`` hold
-\               FF      shift  -8.1 ps, ``cfg_addr[7]`` setup      +1.2 ps, ``cfg_addr[2]`` hold
-==============  ======  =====  ==================================  ==================================
+==================  ======  =====  ==================================  ==================================
+design              corner  mode   most pessimistic                    most optimistic
+==================  ======  =====  ==================================  ==================================
+``mre`` B,          SS      func   -5.8 ps, ``cfg_wdata[1]`` setup     +2.0 ps, ``scan_in[13]`` hold
+1.40 GHz            SS      shift  -5.9 ps, ``cfg_wdata[0]`` setup     +1.7 ps, ``cfg_req`` hold
+\                   TT      func   -4.1 ps, ``cfg_wdata[0]`` setup     +1.2 ps, ``scan_in[4]`` hold
+\                   TT      shift  -4.1 ps, ``cfg_wdata[0]`` setup     +1.0 ps, ``cfg_wdata[6]`` hold
+\                   FF      func   -3.2 ps, ``cfg_wdata[1]`` setup     +0.9 ps, ``mrg_ready`` hold
+\                   FF      shift  -3.3 ps, ``cfg_wdata[0]`` setup     +0.8 ps, ``cfg_wdata[6]`` hold
+``mre`` B,          SS      func   -9.7 ps, ``cfg_we`` setup           +1.4 ps, ``scan_in[4]`` hold
+1.50 GHz            SS      shift  -9.9 ps, ``cfg_we`` setup           +1.2 ps, ``cfg_addr[0]`` hold
+\                   TT      func   -6.6 ps, ``cfg_we`` setup           +0.8 ps, ``scan_in[7]`` hold
+\                   TT      shift  -6.7 ps, ``cfg_we`` setup           +0.6 ps, ``cfg_addr[2]`` hold
+\                   FF      func   -5.1 ps, ``cfg_req`` setup          +0.5 ps, ``scan_in[7]`` hold
+\                   FF      shift  -5.3 ps, ``cfg_req`` setup          +0.4 ps, ``cfg_addr[2]`` hold
+``mre3``            SS      func   -9.3 ps, ``cfg_addr[7]`` setup      +0.9 ps, ``scan_in[9]`` hold
+base                SS      shift  -9.4 ps, ``cfg_addr[7]`` setup      +0.8 ps, ``cfg_wdata[1]`` hold
+\                   TT      func   -6.3 ps, ``cfg_addr[7]`` setup      +0.6 ps, ``scan_in[6]`` hold
+\                   TT      shift  -6.4 ps, ``cfg_addr[7]`` setup      +0.5 ps, ``scan_in[0]`` hold
+\                   FF      func   -5.8 ps, ``cfg_addr[4]`` hold       +0.4 ps, ``scan_in[14]`` hold
+\                   FF      shift  -5.8 ps, ``cfg_addr[4]`` hold       +0.4 ps, ``scan_in[0]`` hold
+``mre3_revc``       SS      func   -10.5 ps, ``cfg_we`` hold           +2.7 ps, ``cfg_addr[2]`` hold
+\                   SS      shift  -10.5 ps, ``cfg_we`` hold           +2.7 ps, ``cfg_addr[2]`` hold
+\                   TT      func   -5.8 ps, ``cfg_we`` hold            +2.2 ps, ``cfg_addr[2]`` hold
+\                   TT      shift  -5.8 ps, ``cfg_we`` hold            +2.2 ps, ``cfg_addr[2]`` hold
+\                   FF      func   -4.5 ps, ``cfg_we`` hold            +0.9 ps, ``cfg_addr[4]`` hold
+\                   FF      shift  -4.5 ps, ``cfg_we`` hold            +1.0 ps, ``cfg_addr[4]`` hold
+``mre_low_power``   SS      func   -14.2 ps, ``cfg_addr[1]`` setup     +1.2 ps, ``smp_valid`` hold
+\                   SS      shift  -14.2 ps, ``cfg_addr[1]`` setup     +0.7 ps, ``smp_valid`` hold
+\                   TT      func   -9.3 ps, ``cfg_addr[1]`` setup      +0.6 ps, ``smp_valid`` hold
+\                   TT      shift  -9.3 ps, ``cfg_addr[1]`` setup      +0.4 ps, ``cfg_wdata[5]`` hold
+\                   FF      func   -6.5 ps, ``cfg_addr[1]`` setup      +0.5 ps, ``scan_in[11]`` hold
+\                   FF      shift  -6.4 ps, ``cfg_addr[1]`` setup      +0.3 ps, ``scan_in[0]`` hold
+==================  ======  =====  ==================================  ==================================
 
-Every model is pessimistic on the register port's input setup, by 6.6 to
-14.4 ps, and optimistic by at most 3.3 ps, on hold checks. The optimism is
-largest at SS and in revision C, on ``cfg_addr`` hold through the
-decode that the ECO rewired on spare gates, and it shrinks at TT and FF.
+Every model is pessimistic on the register port's inputs, by 3.2 to
+14.2 ps, on setup and, in revision C, on the hold of ``cfg_we``, and it is
+optimistic by at most 2.7 ps, on hold checks. The optimism is largest at
+SS in revision C, on ``cfg_addr`` hold through the decodes that the ECO
+built on spare gates, and it shrinks at TT and FF.
 The place-and-route tool writes the models with its own timer, and the
 check times the flat netlist with OpenROAD's, as sign-off does. Both read
 the same SPEF, but on some nets they calculate different delays. On the
-worst case, ``cfg_addr[3]`` into ``u_regs.rdata[4]`` in revision C at SS,
-the place-and-route timer gives 1.3 ps more data delay, a clock arrival
-1.3 ps earlier and a hold time 0.7 ps shorter, which add up to the model's
-3.3 ps. Choosing OpenROAD's delay calculation in the model's session changes
+worst case of release 1.7's layout, ``cfg_addr[3]`` into ``u_regs.rdata[4]``
+in revision C at SS, the place-and-route timer gave 1.3 ps more data delay,
+a clock arrival 1.3 ps earlier and a hold time 0.7 ps shorter, which added
+up to the model's 3.3 ps. Choosing OpenROAD's delay calculation in the model's session changes
 nothing there. A model written by OpenROAD from the final DEF, tried once
 for revision C's functional mode at SS, came out more than 20 ps optimistic
 at most ports, so it is no remedy as it stands. The hold margin that a chip
@@ -1293,6 +1330,9 @@ each of the four designs. ``make READS=3 release`` built the views of
 ``mre3``'s base and revision C, and ``make READS=3 released-handoff`` built
 revision B's again from its rebuilt layouts. ``make check-lef-compare``
 passed all 10 of its checks on revision C's abstract against the base's.
+On the layouts of runs/35 the check passed every item on each of the five
+designs, each bad case failed, and revision C's abstract again passed all
+10 checks against the new base's.
 
 Estimates
 ---------

@@ -6,26 +6,24 @@ The block ``mre`` is released as revision B in two speed grades, 1.40 GHz and
 base with spare cells, and its revision C (``mre3_revc``) as a metal-only
 change on that base (release 1.6, signed off again in release 1.7). The
 low-power layout of revision B at 1.40 GHz (``mre_low_power``) is released
-in release 1.8. Each of them signed off with SIGNOFF PASS, and no check
-fails on any of them. The weaknesses below stand all the same.
+in release 1.8. Every level was then laid out again from the RTL with the
+core reset mend and signed off with SIGNOFF PASS (runs/35), and no check
+fails on any of them. The weaknesses below stand all the same, with the
+figures of those runs where they changed.
 Each entry says what the weakness is, why it stands, and which run shows it.
 Figures marked (est.) rest on the SRAM macros' typical-only view.
 
 mre, revision B of both grades
 ------------------------------
 
-- Setup margin. Functional setup at SS is +15.8 ps in the 1.50 GHz grade and
-  +27.4 ps in the 1.40 GHz grade, 8.9 and 10.5 ps less than in release 1.1.
-  The clock tree stage's setup repair took another course after the scan
-  clock entry changed, and we read the loss as the spread of that repair.
-  Revision B's ECO left both figures as they were. Shown by
+- Setup margin. Functional setup at SS is +11.9 ps in the 1.50 GHz grade and
+  +19.1 ps in the 1.40 GHz grade on the layouts with the core reset mend,
+  against +24.7 and +37.9 ps in release 1.1. The clock tree stage's setup
+  repair takes another course with each change of the netlist or the scan
+  clock entry, and we read the spread as that repair's. Revision B's ECO
+  left both figures as they were. Shown by
   `runs/14 <../runs/14_scan_clock_entry.rst>`__ and
-  `runs/17 <../runs/17_eco_revision_b.rst>`__.
-- Shift hold of the 1.50 GHz grade. Hold at FF in shift mode is +3.9 ps in
-  revision A and +4.3 ps in revision B. In revision A its worst path is a
-  held ``cfg_wdata`` input into the register port. Shown by
-  `runs/14 <../runs/14_scan_clock_entry.rst>`__ and
-  `runs/18 <../runs/18_release_1_3.rst>`__.
+  `runs/35 <../runs/35_core_reset_end.rst>`__.
 - Group clock muxes. They stand at y = 89.5 um, at the top of the logic
   strip, where the clock tree stage means to place them near its middle
   (about 46 um). The stage looks for the strip's top among macros whose
@@ -35,17 +33,13 @@ mre, revision B of both grades
   low-power layout takes the corrected query. Shown by
   `runs/14 <../runs/14_scan_clock_entry.rst>`__ and
   `runs/32 <../runs/32_low_power_levers.rst>`__.
-- Recorded figures from an earlier layout. Revision B's rows of
-  runs/signoff.csv were recorded on the layouts of commit 2129e08 (run 2 of
-  the ECO). The released layouts differ from those in the scan wiring of a
-  few chains, and the release's record check held them within its 2%. Shown
-  by `runs/17 <../runs/17_eco_revision_b.rst>`__ and
-  `runs/18 <../runs/18_release_1_3.rst>`__.
-- Sign-off's equivalence is not a full proof. Its rtl check rests 143 of
-  34,327 compare points (1.40 GHz) and 153 of 34,327 (1.50 GHz) on random
-  cycles, as a note of that check in the release run says. Our own
+- Sign-off's equivalence is not a full proof. Its rtl check rests 144 of
+  34,333 compare points at 1.40 GHz on random cycles, as a note of that
+  check in the sign-off run of runs/35 says (143 of 34,327 and 153 of 34,327
+  in release 1.3). Our own
   equivalence job proves the routed netlist equal to the patched RTL. Shown
-  by `runs/18 <../runs/18_release_1_3.rst>`__.
+  by `runs/18 <../runs/18_release_1_3.rst>`__ and
+  `runs/35 <../runs/35_core_reset_end.rst>`__.
 - Base cells held. The plan forbids only moving or removing a base cell,
   so base cells may be resized, but the ECO holds every base cell during its
   repair. None needed a resize in the released layouts. Shown by
@@ -55,54 +49,64 @@ mre, revision B of both grades
   signal pin. The specification, section ECO, and revision B's sign-off
   configuration say so, and the frozen check of the release run passed on
   that basis (`runs/18 <../runs/18_release_1_3.rst>`__).
-- Cell count below the plan. Revision B has 64,302 placed cells at 1.40 GHz
-  and 64,773 at 1.50 GHz, below the planned 80,000, although ``READS`` is
+- Cell count below the plan. Revision B has 64,695 placed cells at 1.40 GHz
+  and 64,417 at 1.50 GHz, below the planned 80,000, although ``READS`` is
   at the top of its range. No logic was added to reach that size. Shown by
   `runs/01 <../runs/01_first_synthesis.rst>`__ and
-  `runs/18 <../runs/18_release_1_3.rst>`__.
+  `runs/35 <../runs/35_core_reset_end.rst>`__.
 - Utilization figure. Sign-off's utilisation_pct reads 182.7, because it
   counts only the rows outside the macro area. No limit judges it. The
   README has stated it since release 1.0
   (`runs/08 <../runs/08_release.rst>`__), whose record does not quote it.
 - No spare cells. Revisions A and B hold none, so a change to ``mre``
   cannot be made in metal alone. It needs new cells and new base masks, as
-  revision B did (245 and 249 cells added). Shown by
+  revision B did (250 and 246 cells added on the mended revision A). Shown by
   `runs/17 <../runs/17_eco_revision_b.rst>`__.
 
 mre3, base with spare cells
 ---------------------------
 
-- Hold margin. Hold is +7.8 ps at FF in both modes. The timing ECO stage
+- Hold margin. Hold is +7.1 ps at FF in both modes (runs/35). The timing ECO stage
   repairs hold to a margin of 5 ps, which was set from the 4.7 ps by which
   sign-off's extraction read hold lower than the flow's on release 1.5's
   layout. Shown by `runs/25 <../runs/25_mre3_closure_hold.rst>`__ and
   `runs/27 <../runs/27_mre3_spare_base.rst>`__.
-- Insertion delay. The tree built to 40 ps puts the insertion delay of
-  ``clk_core`` at 343.5 ps at SS (est.), against the limit of 380 ps.
-  Shown by `runs/27 <../runs/27_mre3_spare_base.rst>`__.
+- Insertion delay. The tree built to 40 ps puts the insertion delay of the
+  scan clocks at up to 334.4 ps at SS (est.), against the limit of 380 ps.
+  Shown by `runs/35 <../runs/35_core_reset_end.rst>`__.
 - A spare flop as the earliest sink. A spare flop is a sink of the tree like
-  any other, and ``spare_11_flop`` is now the earliest sink of ``clk_core``
-  at SS, so it sets the skew (34.2 ps). Shown by
-  `runs/27 <../runs/27_mre3_spare_base.rst>`__.
+  any other, and ``spare_26_flop`` is the earliest sink of ``clk_core`` at
+  SS, so it sets the skew (34.1 ps). Shown by
+  `runs/35 <../runs/35_core_reset_end.rst>`__.
+- Cells over the macro row. The derivative's global placement can draw the
+  gates that read a sample macro's upper data pins over the macro row, and
+  legalization then sets them where it finds room, which was the east logic
+  column on the base made from the mended RTL (a setup miss of 22 ps in
+  sign-off). The derivative's tree moves such cells down into the strip
+  before legalization, a rule that the blocks of five reads do not have.
+  Shown by `runs/35 <../runs/35_core_reset_end.rst>`__.
 
 mre3_revc, revision C
 ---------------------
 
-- ECO script tied to this base. Revision C's ECO script finds the register
-  port's decodes by the gates that the base's synthesis made (the AND2 of
-  ``cfg_req`` and ``ack``, the NOR2 of ``cfg_addr[3:2]``, and so on). It
-  serves this base alone and stops on any other. Shown by
-  `runs/28 <../runs/28_mre3_revc_eco.rst>`__.
-- More spare gates than planned. The change uses 22 spare gates where the
+- ECO script tied to its base. Revision C's ECO script takes the register
+  port's decodes where it finds them as gates on the ports' buffer trees,
+  and builds the others from spare gates, as it did on the base made from
+  the mended RTL. The status flags' next states, the read data flops and
+  every net that it rewires must still stand below M5, and on another base
+  it can stop on any of them. Shown by
+  `runs/35 <../runs/35_core_reset_end.rst>`__.
+- More spare gates than planned. The change uses 28 spare gates where the
   plan expected 10 to 20 (the specification, section Revision C of mre3).
   The base's read value nets of ID bits 4 and 5 run on M5 and M6, which the
   ECO may not change, so the change is made at the read data flops instead.
-  Shown by `runs/28 <../runs/28_mre3_revc_eco.rst>`__.
+  Shown by `runs/28 <../runs/28_mre3_revc_eco.rst>`__ and
+  `runs/35 <../runs/35_core_reset_end.rst>`__.
 - Skew moved by the ECO. The own clock check reads the same tree slew
-  (40.4 ps) and insertion delay (343.5 ps) before and after the ECO, but a
-  shift skew 0.1 ps lower (36.1 against 36.2 ps), from the extraction of the
+  (40.0 ps) and insertion delay (334.4 ps) before and after the ECO, but a
+  shift skew 0.1 ps lower (47.3 against 47.4 ps), from the extraction of the
   rerouted nets beside the tree. Shown by
-  `runs/28 <../runs/28_mre3_revc_eco.rst>`__ and the design review, finding
+  `runs/35 <../runs/35_core_reset_end.rst>`__ and the design review, finding
   R32.
 
 mre_low_power, the low-power layout of revision B
@@ -146,6 +150,13 @@ Testbench
 
 The block's testbench, in both grades:
 
+- The end-of-command reset bench sets its phases by stretching time. To put
+  the last merged word or a BIST's end at a chosen point of the ``clk_cfg``
+  cycle, it lengthens one low half of ``clk_cfg`` once while the register
+  port only waits for the command to end, so ``clk_cfg`` is not periodic in
+  those trials. It covers eight phases at one ``clk_core`` period a grade,
+  and no run at 626 or 800 ps. Shown by
+  `runs/35 <../runs/35_core_reset_end.rst>`__.
 - Surviving mutants. Seven mutants survive that no port test can show in a
   simulation without delays. A gate-level check with delays, or the shift
   simulation, could show the clock and scan ones. Shown by
@@ -232,6 +243,13 @@ Flow and hand-off
 
 These apply to every released design.
 
+- OpenSTA warnings in the shift views. Each shift SDC holds SE of every
+  clock gate at 0 against the 1 that ``scan_en`` propagates, and OpenSTA
+  warns once for each of those pins (STA-1521). The hand-off check accepts
+  exactly those warnings, but a chip team's flow that fails on warnings
+  must allow them, and a timer that passes the rising edge through a gate
+  held open would not need the case at all. Shown by
+  `runs/34 <../runs/34_handoff_gated_registers.rst>`__.
 - Glitches on clocks and resets. The equivalence job leaves them unchecked,
   because the rule that checks them had to be switched off for a design with
   six clocks. Shown in the tools notes, section Equivalence
@@ -270,16 +288,19 @@ These apply to every released design.
   and FF. Shown by the release 1.7 run
   (`runs/30 <../runs/30_release_1_7.rst>`__) and the integration notes,
   section Models against the flat netlist.
-- Optimistic hand-off models within the bar. Every model is up to 3.3 ps
-  more optimistic than the flat netlist on some hold check, most in
-  revision C at SS (``cfg_addr`` through the decode that the ECO rewired).
+- Optimistic hand-off models within the bar. Every model is up to 2.7 ps
+  more optimistic than the flat netlist on some hold check (3.3 ps in
+  release 1.7), most in revision C at SS (``cfg_addr`` through the decodes
+  that the ECO built on spare gates).
   The hand-off check fails only above 5 ps. The models are written by the
   place-and-route tool's timer, which calculates some nets' delays
   differently from OpenROAD's timer that times the flat netlist, and a model
   written by OpenROAD from the DEF, tried once, was far more optimistic.
   The integration notes ask a chip that times the block by its models to
-  keep 3.3 ps more hold margin at its ports. Shown by the release 1.7 run (`runs/30 <../runs/30_release_1_7.rst>`__)
-  and the integration notes, section Models against the flat netlist.
+  keep 3.3 ps more hold margin at its ports. Shown by the release 1.7 run
+  (`runs/30 <../runs/30_release_1_7.rst>`__), by
+  `runs/34 <../runs/34_handoff_gated_registers.rst>`__ and the integration
+  notes, section Models against the flat netlist.
 - Clock gates in the hand-off check. The plain timer passes no rising edge
   through a clock gate whose test enable is held at 1. The hand-off check
   therefore cuts each gate's test enable from ``scan_en``, holds it at 0,

@@ -86,6 +86,24 @@ run    grade  commit    stage reached        WNS (ps)    TNS (ps)  hold      ove
 40     1.40   eb6fc5e   mre_low_power:       +22.5       0         +7.6      0         0      9,762      31_low_power_measurement,
                         make release,                                                                    33_release_1_8
                         sign-off --record
+41     1.40   56bdcd1   GDS, hand-off        +24.5       0         +5.5      0         0      9,712      34_handoff_gated_registers
+42     1.40   56bdcd1   mre_low_power:       +20.2       0         +8.8      0         0      9,762      34_handoff_gated_registers
+                        GDS, hand-off
+43     1.50   4707c47   GDS, hand-off        +11.7       0         +6.3      0         0      9,823      34_handoff_gated_registers
+44     1.40   1b9c231   revision B: make     +19.1       0         +7.1      0         0      9,814      35_core_reset_end (record failed)
+                        signoff
+45     1.40   9d573b3   mre3: GDS, sign-off  -22.2       -22.2     +7.4      0         0      -          35_core_reset_end (first base)
+                        slack group
+46     1.50   fa1fb35   revision B: make     +11.9       0         +8.8      0         0      9,790      35_core_reset_end
+                        signoff --record
+47     1.40   063d55a   revision B: make     +19.1       0         +7.1      0         0      9,814      35_core_reset_end
+                        signoff --record
+48     1.40   feb1600   mre_low_power: make  +23.5       0         +6.7      0         0      9,781      35_core_reset_end
+                        signoff --record
+49     1.40   073a149   mre3: make signoff   +37.3       0         +7.1      0         0      6,767      35_core_reset_end
+                        --record
+50     1.40   073a149   mre3_revc: make      +37.3       0         +7.1      0         0      6,767      35_core_reset_end
+                        signoff --record
 =====  =====  ========  ===================  ==========  ========  ========  ========  =====  =========  ========================================
 
 Runs 17 to 22 are revision B, built by the ECO on the grade's routed layout
@@ -151,3 +169,14 @@ checkout; the row gives the last of each. The measurement that chose the
 gated banks (runs/31) read release 1.7's power check of revision B (run
 37) and built no layout. Run 40 is release 1.8, which built the layout of
 run 39's sized run again.
+
+Runs 41 to 43 built revision A of both grades and the low-power layout from
+the RTL before the core reset mend, in a checkout of commit 56bdcd1 with the
+hand-off changes of runs/34 as working files, to check the hand-off views.
+Their slack is the flow's final report, and none of them ran sign-off. Runs
+44 to 50 are the layouts of runs/35, made from the mended RTL. Run 44 passed
+every check but the record one, whose recorded wire length belonged to the
+earlier layout, and run 47 signed the same layout off with ``--record``. Run
+45 is sign-off's slack group alone on the first base, before the rule for
+cells over the macro row.
+
