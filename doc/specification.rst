@@ -1112,7 +1112,9 @@ The ECO script starts from the base's final routed database, after its timing
 ECO stage, and writes the revision C database into a folder of its own:
 
 - It maps the change onto spare gates of the nearest clusters, which it finds
-  by query.
+  by query. The register port's access and address decodes are the base's
+  own gates where it finds them on the ports' buffer trees below M5, and
+  otherwise spare gates as well, fed from the ports at nets below M5.
 - The base cells that the change replaces keep their place and inputs, and
   their outputs are left unloaded. The ECO writes a list of them, and the own
   checks exempt them by that list, with that reason.
