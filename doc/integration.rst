@@ -1043,8 +1043,10 @@ the interface description, section Registers, gives in full:
    bit REFUSED set, while BUSY or CORE_RESET is set.
 2. Poll STATUS (0x02) until BUSY is clear. The BIST takes 20,491
    ``clk_core`` cycles from its acceptance to the edge at which ``smp_ready``
-   rises, 14.6 us at 714 ps and 13.6 us at 666 ps, and ``smp_ready`` is low
-   meanwhile.
+   rises, and up to three more when a sample word was taken at the accepting
+   edge or at one of the two edges before it (specification, section Speed
+   grades); that is 14.6 us at 714 ps and 13.6 us at 666 ps. ``smp_ready`` is
+   low meanwhile.
 3. DONE and BIST_PASS set means all macros passed. Otherwise BIST_FAIL
    (0x05) has one bit per failing macro, and ABORTED means a core reset cut
    the run short.

@@ -664,8 +664,13 @@ with the clock, 3.22 mW for each 2048x39 macro and 0.86 mW for each 256x32 at
 A sector takes 12,346 cycles with ``mrg_ready`` held high, 8.81 us at 714 ps
 and 8.22 us at 666 ps. Latencies are counted in cycles and are the same in both
 grades. A BIST takes 20,491 ``clk_core`` cycles from its acceptance to the
-edge at which ``smp_ready`` rises, which is 14.6 us at 714 ps and 13.6 us at
-666 ps.
+edge at which ``smp_ready`` rises, and up to three more when a sample word was
+taken at the accepting edge or at one of the two edges before it. That is
+14.6 us at 714 ps and 13.6 us at 666 ps. The BIST starts only once the capture
+unit has written the last word that it took, which adds three cycles for a
+stored word taken at the accepting edge, two for one taken at the edge before
+and one for one taken two edges before, and one cycle for a dropped word
+(section Capture) taken at the accepting edge.
 
 The flow's settings, margins and repair steps are the same for both grades,
 since the first routed layout of the fast grade met every timing target with

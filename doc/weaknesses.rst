@@ -157,6 +157,13 @@ The block's testbench, in both grades:
   those trials. It covers eight phases at one ``clk_core`` period a grade,
   and no run at 626 or 800 ps. Shown by
   `runs/35 <../runs/35_core_reset_end.rst>`__.
+- BIST length in a window. test=bist accepts a BIST that takes from 20,480
+  to 21,080 ``clk_core`` cycles from its acknowledge to DONE seen, so neither
+  the length that the specification gives (section Speed grades) nor the
+  extra cycles after a sample word taken near the acceptance are checked to
+  the cycle. The extra cycles stand in the specification from the capture
+  unit's RTL (its busy term and the sequencer's wait for it); no bench of the
+  project counts them.
 - Surviving mutants. Seven mutants survive that no port test can show in a
   simulation without delays. A gate-level check with delays, or the shift
   simulation, could show the clock and scan ones. Shown by

@@ -87,8 +87,10 @@ with DONE and its copies (the interface description, section STATUS). The own be
 level's RTL, and fails without the mend (`make test-reset-end`). The delivered shift SDCs hold SE
 of every clock gate at 0, so that OpenSTA times the registers behind the gates, and the hand-off
 check reads the netlist and SDC as delivered ([runs/34](runs/34_handoff_gated_registers.rst)).
-Every level was laid out again and signed off. The pins of `mre` and `mre3` are fixed
-([views/](views/)), and the design is one flat level.
+Every level was laid out again and signed off. The BIST's length is given with the up to three
+cycles that a sample word taken at or just before its acceptance adds (the specification, section
+Speed grades, and the integration notes, section Memory BIST). The pins of `mre` and `mre3` are
+fixed ([views/](views/)), and the design is one flat level.
 
 Open: nothing of the targets. No release was run on these layouts, so the release steps that
 CI does not run (the early sign-off, the closure report, the drop maps, the bench at several
@@ -102,9 +104,10 @@ with its run, is in [doc/weaknesses.rst](doc/weaknesses.rst):
 - `mre3`: hold +7.1 ps on a 5 ps ECO margin, a spare flop as the earliest sink, cells over the
   macro row lowered by a rule of its own tree, and in revision C an ECO that finds or builds its
   decodes on this base and uses 28 spare gates.
-- Testbench: surviving mutants, late result copies unseen, gaps in the ERASED and BIST_FAIL
-  checks, bench-side checks of revision C still never seen to fail, and the end-of-command bench
-  sets its `clk_cfg` phases by stretching one low half cycle.
+- Testbench: surviving mutants, late result copies unseen, the BIST's length checked only in a
+  window, gaps in the ERASED and BIST_FAIL checks, bench-side checks of revision C still never
+  seen to fail, and the end-of-command bench sets its `clk_cfg` phases by stretching one low half
+  cycle.
 - Flow and hand-off: no glitch check in equivalence, seeded faults far from the ports undecided,
   typical-only SRAM views, equal SPEF corners, models up to 2.7 ps optimistic on hold (the
   layout tool's timer) and pessimistic on setup, OpenSTA warnings expected on the clock gates' SE
