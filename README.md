@@ -133,8 +133,9 @@ and per grade the flow through detailed routing with the floorplan check,
 `signoff run --early`, the routed-flow gate, revision B's ECO and each netlist's equivalence.
 `make READS=3 ci` and `make LEVEL=mre_low_power ci` (with the gating checks) do the same for
 `mre3`, revision C and the low-power layout, side by side. CI passed in 32 min 56 s at 073a149,
-the last commit that changes code, and in 30 min 34 s at f3c55ce, after the recorded figures,
-the layout picture and the documents; later commits change documents alone.
+the last commit that changes code, in 30 min 34 s at f3c55ce, after the recorded figures,
+the layout picture and the documents, and in 33 min 16 s at a3ed139, after the BIST length's
+correction; later commits change documents alone.
 
 ## Tools
 
